@@ -1,0 +1,228 @@
+Kampen-IPU interface specification
+==================================
+
+This is what is seen at the ports and registers of ``kampen_ipu``. It is
+complete enough to verify the block from. The arithmetic behind the factor
+entries is in the Kampen-IPU specification (sections Number formats to
+Covariance and Jacobian propagation).
+
+Ports
+-----
+
+All inputs are sampled and all outputs are driven on the rising edge of the
+clock given. Resets are asynchronous and active low.
+
+====================  =====  ====  ========  =========================================
+Port                  Dir    Bits  Clock     Function
+====================  =====  ====  ========  =========================================
+clk                   in     1               core clock, 137 MHz
+rst_n                 in     1     async     core reset
+reg_clk               in     1               register port clock, 50 MHz, asynchronous to clk
+reg_rst_n             in     1     async     register port reset
+imu_valid             in     1     clk       IMU sample offered
+imu_data              in     96    clk       gyro x, y, z in 15:0, 31:16, 47:32; accelerometer x, y, z in 63:48, 79:64, 95:80
+imu_ready             out    1     clk       sample taken when high with imu_valid
+reg_req               in     1     reg_clk   request, four-phase
+reg_we                in     1     reg_clk   write (1) or read (0)
+reg_addr              in     8     reg_clk   register number
+reg_wdata             in     32    reg_clk   write data
+reg_ack               out    1     reg_clk   acknowledge, four-phase
+reg_rdata             out    32    reg_clk   read data, valid while reg_ack is high after a read
+m_axis_tdata          out    48    clk       factor word
+m_axis_tvalid         out    1     clk       word valid
+m_axis_tlast          out    1     clk       last word of a factor
+m_axis_tready         in     1     clk       solver takes the word
+feat_in_valid         in     1     clk       feature word valid
+feat_in_data          in     128   clk       feature word
+feat_out_valid        out    1     clk       feat_in_valid two cycles later
+feat_out_data         out    128   clk       feat_in_data two cycles later
+scan_en               in     1               scan shift enable, 0 in functional use
+scan_mode             in     1               scan test mode, 0 in functional use
+scan_in               in     9               scan chain inputs
+scan_out              out    9               scan chain outputs
+====================  =====  ====  ========  =========================================
+
+In functional use ``scan_en`` and ``scan_mode`` must be held at 0. The scan
+outputs then carry no defined value.
+
+IMU port
+--------
+
+A sample is transferred at a rising edge of ``clk`` where ``imu_valid`` and
+``imu_ready`` are both high. The transferred sample gets the next sample number
+and is written to the ring buffer. ``imu_ready`` is a register output. It is
+low during a core reset and in the cycle after every transfer, and stays low
+while the accepted sample waits in the port's holding register. A sample waits
+there while its write would overwrite a protected sample (one of the open live
+window or of a running reintegration), so no sample is lost. The source may
+hold ``imu_valid`` high; no sample is taken twice and none is dropped.
+
+A write and a read of the sample RAMs in the same cycle are ordered read first,
+so a write can wait one cycle. The order in which a waiting sample and a
+reintegration command are taken in one cycle is fixed: the write counts as
+done before the command's checks.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``:
+
+1. The requester drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and then
+   raises ``reg_req`` in a later or the same cycle. They must stay stable
+   while ``reg_req`` is high.
+2. The block performs the access in the ``clk`` domain and raises ``reg_ack``.
+   After a read, ``reg_rdata`` holds the data while ``reg_ack`` is high.
+3. The requester lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may start in the following
+   cycle.
+
+A request takes at most 12 ``reg_clk`` cycles from ``reg_req`` rising to
+``reg_ack`` rising at the clock ratio of the specification. Registers are 32
+bits; a register narrower than 32 bits reads zero in its upper bits, and
+writes to its upper bits are ignored. An unmapped address reads zero and
+ignores writes. A write to a read-only register is ignored.
+
+Register map
+~~~~~~~~~~~~
+
+=======  ====================  ======  ===========  ==========================================
+Address  Name                  Access  Reset value  Content
+=======  ====================  ======  ===========  ==========================================
+0x00     ID                    RO      0x4B495055   identification
+0x01     CONFIG                RO      0x00000403   [3:0] lanes (3), [11:8] factor slots (4)
+0x02     CONTROL               RW      0            [0] LIVE_ENABLE
+0x03     COMMAND               WO      0            [0] START_REINTEGRATION, [1] COMMIT (reads 0)
+0x04     STATUS                RW1C    0x00000004   see below
+0x05     WINDOW_LENGTH         RW      100          [8:0] samples per live window, 1 to 256
+0x06     REINT_END             RW      0            [31:0] number of the last sample to reintegrate
+0x07     REINT_LENGTH          RW      0            [8:0] samples to reintegrate, 1 to 256
+0x08     SAMPLE_COUNT          RO      0            [31:0] number of the next sample to be written
+0x09     STORED_SAMPLES        RO      0            [8:0] valid samples in the ring buffer
+0x0A     WINDOW_CYCLES         RO      0            [31:0] cycles of the last reintegration
+0x0B     SAMPLE_CYCLES         RO      0            [15:0] longest sample of the last window
+0x10     GYRO_BIAS_X           RW      0            [23:0] Q15.8 sensor LSB
+0x11     GYRO_BIAS_Y           RW      0            [23:0]
+0x12     GYRO_BIAS_Z           RW      0            [23:0]
+0x13     ACCEL_BIAS_X          RW      0            [23:0] Q15.8 sensor LSB
+0x14     ACCEL_BIAS_Y          RW      0            [23:0]
+0x15     ACCEL_BIAS_Z          RW      0            [23:0]
+0x16     GYRO_SCALE            RW      0            [23:0] rad per LSB per sample, x 2^-32
+0x17     ACCEL_SCALE           RW      0            [23:0] m/s per LSB per sample, x 2^-32
+0x18     HALF_PERIOD           RW      0            [23:0] half the sample period, Q1.22 seconds
+0x19     NOISE_ROTATION        RW      0            [23:0] Q9.14
+0x1A     NOISE_VELOCITY        RW      0            [23:0] Q9.14
+0x1B     NOISE_POSITION        RW      0            [23:0] Q9.14
+0x1C     NOISE_GYRO_BIAS       RW      0            [23:0] Q9.14
+0x1D     NOISE_ACCEL_BIAS      RW      0            [23:0] Q9.14
+=======  ====================  ======  ===========  ==========================================
+
+The parameter registers 0x10 to 0x1D are shadow registers and read back what
+was written. ``COMMIT`` copies all of them at once into the pending set, which
+every window loads when its first sample is integrated. A write to
+``WINDOW_LENGTH`` of 0 or above 256 is ignored. The window length is loaded by
+each live window when it starts.
+
+STATUS bits:
+
+===  =====================  ======  ==================================================
+Bit  Name                   Access  Meaning
+===  =====================  ======  ==================================================
+0    REJECTED               RW1C    a reintegration command was rejected
+1    SATURATED              RW1C    a lane accumulator saturated
+2    CORE_RESET             RW1C    set by a core reset; a factor in flight was cut
+3    REINTEGRATING          RO      a reintegration is running or waiting to be taken
+4    SLOTS_FULL             RO      all four factor slots hold factors
+===  =====================  ======  ==================================================
+
+``WINDOW_CYCLES`` counts ``clk`` cycles from the cycle in which the last
+accepted reintegration command was taken to the cycle in which the last word of
+its factor was written to the factor buffer. ``SAMPLE_CYCLES`` holds the
+longest sample of the last finished window, in cycles from the start of one
+sample's first pass to the start of the next sample's first pass.
+
+Commands
+~~~~~~~~
+
+A write to ``COMMAND`` with bit 1 set commits the parameters. A write with bit
+0 set starts a reintegration (Kampen-IPU specification, section
+Reintegration). With both set, the commit happens first, so the reintegration
+uses the new parameters. A start is recorded at once (``REINTEGRATING`` reads 1
+in the next access) and taken at the next sample boundary.
+
+Requests on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A register write and the start of a window in the same cycle: the window
+  loads the pending set as it was before the write's commit. Writes to shadow
+  registers never affect a running window.
+* A STATUS bit set by the hardware in the same cycle as a write of 1 to clear
+  it stays set.
+* A write of ``LIVE_ENABLE`` = 0 stops live integration at the next sample
+  boundary. The open live window is discarded, and its samples lose their
+  protection. Setting it again starts a new window at the next sample received.
+* A reintegration command and the end of a live window in the same cycle: the
+  live factor is packed first.
+* An IMU write and a pipeline read of the sample RAMs in the same cycle: the
+  read goes first.
+* A factor finished while all slots are full waits in the integration state;
+  integration stops until a slot is free.
+
+AXI4-Stream master
+------------------
+
+Factors leave in the order in which they were packed, one factor of 92 words
+per packet, with ``m_axis_tlast`` on word 91. A word is taken at a rising edge
+where ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once
+``m_axis_tvalid`` is high it stays high, with the same data, until the word is
+taken. ``m_axis_tready`` may change in any cycle; every word is sent exactly
+once and in order. The word layout is in the Kampen-IPU specification (section
+Factor layout). A slot is freed once its last word has been taken.
+
+Feature bus
+-----------
+
+``feat_out_valid`` and ``feat_out_data`` equal ``feat_in_valid`` and
+``feat_in_data`` of exactly two ``clk`` cycles earlier. The bus has no ready.
+Only the two valid flops are reset. ``feat_out_valid`` is low while ``rst_n``
+is asserted and in the two cycles after it is released; features offered while
+``rst_n`` is asserted are dropped, and the first feature offered in the cycle
+after release appears two cycles later. The data outputs carry no defined value
+while ``feat_out_valid`` is low.
+
+Resets
+------
+
+Each reset must be asserted for at least 100 ns. Either can be asserted alone
+or together with the other, in any cycle. No port accepts a transfer while the
+logic behind it is in reset: ``imu_ready``, ``m_axis_tvalid`` and
+``feat_out_valid`` are low while ``rst_n`` is asserted and ``reg_ack`` is low
+while either reset is asserted.
+
+Core reset (``rst_n``) alone:
+
+* Every register returns to its reset value, and ``CORE_RESET`` is set.
+* The ring buffer is emptied (``SAMPLE_COUNT`` and ``STORED_SAMPLES`` are 0),
+  the open windows and the factor slots are discarded, and a factor in the
+  middle of the stream ends without ``m_axis_tlast``. The solver's stream
+  receiver must be reset with ``rst_n``.
+* A register transfer in progress is aborted: ``reg_ack`` stays low. A request
+  that is still high when both resets are released is performed exactly once.
+* ``imu_ready`` rises again within 4 cycles after release. The first stream
+  word after release belongs to a new factor.
+
+Register port reset (``reg_rst_n``) alone:
+
+* The request capture, the acknowledge and the read data output are reset,
+  and the transfer in progress is aborted on both sides. Its assertion reaches
+  the ``clk`` side through a synchronizer, so the configuration registers never
+  see a partial write.
+* A write whose request reached the ``clk`` side before the synchronized reset
+  is performed exactly once; a later one is not performed. A command write can
+  therefore be lost, and the solver reads ``STATUS`` to find out.
+* The requester is reset with ``reg_rst_n`` and must lower ``reg_req`` while it
+  is asserted. A request that is high when the reset is released is taken as a
+  new request.
+* Integration, the ring buffer, the stream and the registers are not affected.
+
+The first request may start in the first ``reg_clk`` cycle after release; it
+is held until the handshake logic has left reset on both sides.
