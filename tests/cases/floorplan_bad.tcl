@@ -1,0 +1,29 @@
+# Damages a placed database in three ways that check_floorplan.tcl must catch: a covariance RAM turned to
+# face away from the channel, two feature bus pins swapped, and a scan chain cut.
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[string match *u_cov_ram_1* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient MX
+  }
+}
+
+set low [lindex [[$block findBTerm {feat_in_data[5]}] getBPins] 0]
+set high [lindex [[$block findBTerm {feat_in_data[6]}] getBPins] 0]
+set low_box [lindex [$low getBoxes] 0]
+set high_box [lindex [$high getBoxes] 0]
+set shift [expr {[$high_box yMin] - [$low_box yMin]}]
+foreach {bpin delta} [list $low $shift $high [expr {-$shift}]] {
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $delta}] $x1 [expr {$y1 + $delta}]
+}
+
+set out [$block findBTerm {scan_out[3]}]
+$out disconnect
+
+write_db $::env(BAD_DB)
