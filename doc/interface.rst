@@ -183,11 +183,13 @@ Feature bus
 
 ``feat_out_valid`` and ``feat_out_data`` equal ``feat_in_valid`` and
 ``feat_in_data`` of exactly two ``clk`` cycles earlier. The bus has no ready.
-Only the two valid flops are reset. ``feat_out_valid`` is low while ``rst_n``
-is asserted and in the two cycles after it is released; features offered while
-``rst_n`` is asserted are dropped, and the first feature offered in the cycle
-after release appears two cycles later. The data outputs carry no defined value
-while ``feat_out_valid`` is low.
+Only the two valid flops are reset, by the core reset after its synchronizer.
+Features offered while ``rst_n`` is asserted are dropped, and so are those
+offered in the first three ``clk`` cycles after its release, while the
+synchronized reset is still active (two or three cycles, depending on where
+the release falls). From the fourth cycle after release every feature is
+carried. ``feat_out_valid`` is low while the pipe is in reset. The data outputs
+carry no defined value while ``feat_out_valid`` is low.
 
 Resets
 ------

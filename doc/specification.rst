@@ -24,25 +24,25 @@ Number formats
 All stored data is 24-bit two's complement. A quantity in Qm.f has m integer
 bits and f fractional bits beside the sign.
 
-========================================  ==========  ===========================
-Quantity                                  Format      Unit
-========================================  ==========  ===========================
-raw gyro and accelerometer sample         16-bit int  sensor LSB
-gyro and accelerometer bias               Q15.8       sensor LSB
-gyro and accelerometer scale              Q-9.32      rad or m/s per LSB per sample
-rotation increment theta, theta squared   Q1.22       rad, rad squared
-velocity increment dv                     Q1.22       m/s per sample
-series coefficients A, B, C               Q1.22
-rotation delta, increment, right Jacobian Q1.22
-MAC coefficients, half period h           Q1.22       h in seconds
-velocity and position deltas              Q9.14       m/s, m
-covariance and Jacobian entries           Q9.14       solver units (below)
-process noise                             Q9.14       solver units
-========================================  ==========  ===========================
+===========================================  ==========  =============================
+Quantity                                     Format      Unit
+===========================================  ==========  =============================
+raw gyro and accelerometer sample            16-bit int  sensor LSB
+gyro and accelerometer bias                  Q15.8       sensor LSB
+gyro and accelerometer scale                 Q-9.32      rad or m/s per LSB per sample
+rotation increment theta, theta squared      Q1.22       rad, rad squared
+velocity increment dv                        Q1.22       m/s per sample
+series coefficients A, B, C                  Q1.22
+rotation delta, increment, right Jacobian    Q1.22
+MAC coefficients, half period h              Q1.22       h in seconds
+velocity and position deltas                 Q9.14       m/s, m
+covariance and Jacobian entries              Q9.14       solver units (below)
+process noise                                Q9.14       solver units
+===========================================  ==========  =============================
 
-The scale registers hold an unsigned-looking 24-bit two's-complement integer
-S, and the scale is S x 2^-32 per LSB. The sample period is folded into both
-scales, so theta and dv come out of one multiply each.
+The scale registers hold a 24-bit two's-complement integer S, and the scale is
+S x 2^-32 per LSB. The sample period is folded into both scales, so theta and
+dv come out of one multiply each.
 
 Covariance and Jacobian entries share one format. Because the propagation is
 linear in the noise, the solver chooses the unit of the noise registers (for
@@ -124,17 +124,57 @@ zeros on the diagonal. With s_ij = s_ji:
 * right Jacobian Jr(i,i) = sat24(rne(2^44 + C x d_i, 22)).
 * right Jacobian Jr(i,j) = sat24(rne(C x s_ij - B x w(i,j), 22)) for i not j.
 
-These are 37 products a sample, on three shared multipliers.
+These are 37 products a sample. The three by KA2, KB2 and KC2 are sums of
+shifted t4, and the other 34 run on three shared multipliers.
 
 Pipeline stage table
 ~~~~~~~~~~~~~~~~~~~~
 
-Every multiplier has exactly two pipeline stages. Cycle 0 is the cycle in which
-the sample RAM read is issued. The increment (R_inc and dv) must be in
-registers at most 17 cycles later, and an assertion in the RTL checks this at
-every sample. The right Jacobian follows in the multiplier slots after the
-increment and is needed only at the next pass. The RTL's stage table is listed
-in the exponential pipeline section below the lane schedule.
+Every multiplier has exactly two pipeline stages. The increment (R_inc and
+dv) must be in registers at most 17 cycles after the sample RAM read, and an
+assertion in the RTL checks this at every sample. The right Jacobian follows in
+the multiplier slots after the increment.
+
+
+Cycle 0 is the sample RAM read. The corrected sample arrives in cycle 3 and
+feeds the multipliers directly. Multiplier k of the three serves the pair
+(0,1), (0,2) or (1,2) for k = 0, 1, 2. A product issued in cycle c is in its
+product register in cycle c + 2. Products with KA2, KB2 and KC2 are sums of
+shifted t4 in the cycle that rounds t4, so they take no multiplier slot.
+
+=====  ==========================  =====================  ====================
+Cycle  Multiplier 0                Multipliers 1 and 2    Registered
+=====  ==========================  =====================  ====================
+3      dg_0 sg                     dg_1 sg, dg_2 sg       da
+4      da_0 sa                     da_1 sa, da_2 sa
+5                                                         theta
+6      theta_0^2                   theta_1^2, theta_2^2   dv
+7      theta_0 theta_1             theta_0 theta_2,
+                                   theta_1 theta_2
+8                                                         s_ii, t2
+9      t2 t2                       KA1 t2, KB1 t2         s_ij, d_i
+10                                 KC1 t2 (multiplier 1)
+11                                                        t4, A, B
+12     B d_0                       B d_1, B d_2           C
+13     B s_01                      B s_02, B s_12
+14     A theta_2                   A theta_1, A theta_0   R_inc(i,i)
+15     B theta_2                   B theta_1, B theta_0   B s_ij held
+16     C d_0                       C d_1, C d_2           R_inc(i,j)
+17     C s_01                      C s_02, C s_12         B theta held
+18                                                        Jr(i,i)
+19                                                        Jr(i,j)
+=====  ==========================  =====================  ====================
+
+R_inc and dv are in registers from cycle 17 and 7. An assertion checks that
+R_inc is ready 17 cycles after every sample read.
+
+The cycle-11 stage is the longest of the pipeline. Its adders take the
+upper bits of t2 x t2 and the rounding increment of t4 as separate rows, so
+t4 is never rounded ahead of them, and a second pair of adders covers a
+saturated t4. We estimate the stage at about 4.5 ns of logic at the slow
+corner (a carry-save tree of four levels, a 53-bit adder, the saturation
+select and the rounding), against about 3.2 ns for the first multiplier
+stage.
 
 Delta-state unit
 ----------------
@@ -158,6 +198,32 @@ from before the sample:
 
 These are 57 products a sample on one time-shared multiplier.
 
+Product order
+~~~~~~~~~~~~~
+
+The unit issues one product a cycle on its multiplier. Products are
+accumulated exactly, and a sum is rounded in the cycle after it closes and
+written back in the cycle after that.
+
+============  =======  ==================================================
+Group         Count    Order
+============  =======  ==================================================
+A21           18       a = 0 to 2, m = 0 to 2, each as two products
+                       (R(a,m+2) dv_(m+1), then R(a,m+1) dv_(m+2)
+                       subtracted, indices modulo 3)
+u             9        i = 0 to 2, R(i,0) dv_0, R(i,1) dv_1, R(i,2) dv_2
+R'            27       i = 0 to 2, j = 0 to 2, m = 0 to 2,
+                       R(i,m) R_inc(m,j)
+p'            3        i = 0 to 2, h sat24(v_i + v'_i)
+============  =======  ==================================================
+
+A21 starts when dv is ready, in cycle 7 after the sample read, and is done
+by cycle 29. The other 39 products start when the lanes take the coefficients
+for the sample, since Ga needs the old R. A row of R' is written when its
+last entry is rounded, because the row's later products still read the old
+row. v' and the position operand sat24(v_i + v'_i) are written together when
+u_i is rounded. The next sample is requested once these 39 products are done.
+
 Covariance and Jacobian propagation
 -----------------------------------
 
@@ -180,7 +246,7 @@ The position rows equal h times the velocity rows plus the velocity and position
 identities. The lanes use this to reach a position result with one product.
 
 Column program
-~~~~~~~~~~~~~
+~~~~~~~~~~~~~~
 
 The array applies the first nine rows of F to a column vector x of 15 entries
 (x_r, x_v, x_p, x_g, x_a, each of three). Lane a (0, 1, 2) computes row a of
@@ -222,6 +288,174 @@ defined above, and the factor carries S'(i,j) for i at most j.
 
 A product count of 13 a column gives 21 x 13 = 273 products in pass 1 and
 9 x 13 = 117 in pass 2, 390 lane-cycles of products on each of three lanes.
+
+Covariance RAM layout
+---------------------
+
+A RAM word holds two 24-bit entries, entry 2w in bits 23:0 and the next in
+bits 47:24. We store a column of 15 state entries in eight words, and the
+same layout serves the S columns in ``u_cov_ram_0`` and the rows of T in
+``u_cov_ram_1``. The pairing puts each lane's addends x_v(a) and x_p(a) in
+words that the column program reads anyway, and lets pass 2 write two results
+of one cycle as one word.
+
+====  ============  ============
+Word  Bits 23:0     Bits 47:24
+====  ============  ============
+0     x_r(0)        x_r(1)
+1     x_r(2)        x_p(2)
+2     x_v(0)        x_v(1)
+3     x_p(0)        x_p(1)
+4     x_v(2)        unused
+5     x_g(0)        x_g(1)
+6     x_g(2)        x_a(0)
+7     x_a(1)        x_a(2)
+====  ============  ============
+
+========  ========  ============================================================
+RAM       Words     Content
+========  ========  ============================================================
+0         0-71      S column k (k = 0 to 8) at 8k. Rows 9 to 14 hold the cross
+                    block X, which is stored only here.
+0         72-101    J column c at 72 + 5c, words 0 to 4 of the layout
+0         104-106   bias diagonal, word 104 + n holds S(9+n,9+n) and S(12+n,12+n)
+1         0-71      row j of T (j = 0 to 8) at 8j, T(j,0..14) as x_r to x_a
+========  ========  ============================================================
+
+Pass 1 reads S and J from RAM 0 and writes T into RAM 1 as single entries
+through the write mask. A bias column reads its rows 0 to 8 from the
+cross-block entries of the nine navigation columns. Pass 2 reads each row of T
+as a column stream, writes S'(0..8, j) into RAM 0, and copies words 5 to 7 of
+the row, which are X'(j, 0..5), into the same words of S column j.
+
+Two updates stay in RAM 0 during pass 1. The Jacobian columns are read and
+then rewritten in place, because their reads and writes fall into different
+cycles of the column program. The bias diagonal gets its noise as it is read
+for its own column and is written back at offset 10 of that column. Gyro and accelerometer entries of one axis share a word, so that
+neighbouring bias columns never read a word that the previous one has just
+written.
+
+The bias block of S stays diagonal (it starts at zero and only its diagonal
+gets noise), so its off-diagonal operands are forced to zero and never stored.
+In the first sample of a window every RAM 0 operand, addend and the bias
+diagonal are forced to zero, so RAM 0 is never cleared.
+
+Lane schedule
+-------------
+
+Lane a computes row a of each three-row block. A column takes 13 slots, one
+product per lane and slot. Slot 0 is the cycle in which the column's first
+product enters the lanes' operand stage. The read that feeds slot s is issued
+in slot s - 2.
+
+====  =======================  =========================  ===================
+Slot  Product                  Operand                    Read (word)
+====  =======================  =========================  ===================
+0     A21(a,0) x_r(0)          read register, low         0
+1     A21(a,1) x_r(1)          read register, high
+2     A21(a,2) x_r(2)          read register, low         1
+3     Ga(a,0) x_a(0)           read register, high        6
+4     Ga(a,1) x_a(1)           read register, low         7
+5     Ga(a,2) x_a(2)           read register, high
+6     E(a,0) x_r(0)            hold 0                     2 (x_v(0), x_v(1))
+7     E(a,1) x_r(1)            hold 1                     4 (x_v(2))
+8     E(a,2) x_r(2)            hold 2                     3 (x_p(0), x_p(1))
+9     Gg(a,0) x_g(0)           read register, low         5
+10    Gg(a,1) x_g(1)           read register, high
+11    h o(a)                   half period
+12    Gg(a,2) x_g(2)           read register, low         6
+====  =======================  =========================  ===================
+
+The velocity sum closes at slot 5 and rounds three cycles later. The position
+product at slot 11 skips the accumulator and rounds straight from the product
+register, so the rotation sum waits in the accumulator over that slot. The
+rotation sum closes at slot 12.
+
+Operands reach the lanes as follows:
+
+* The two read registers sit at the SRAM outputs and are wired to all three
+  lanes. Each lane's operand stage selects one entry under the sequencer's
+  operand select register, which is common to the lanes.
+* Each lane selects its own coefficient under the common coefficient select
+  register. The coefficients (E, A21, Gg, Ga of the lane's row) are loaded
+  from the exponential and the delta-state unit when a sample starts.
+* x_r(0..2) is copied into three hold registers in slots 0 to 2 and reused in
+  slots 6 to 8, so those slots are free for the addend reads.
+* The addends x_v(a) and x_p(a) are captured by each lane from the read
+  register under its own capture strobe.
+* The Jacobian columns take x_g and x_a as the unit value 2^14 or zero from
+  the operand select, and a bias column takes its diagonal or zero.
+
+Pass 1 runs the S columns 0 to 8, then the bias columns 9 to 14, then the
+Jacobian columns 0 to 5. Pass 2 runs the rows 0 to 8 of T. A bias column n
+reads x_r from slots 0 to 2, x_v and x_p from slots 3 to 9 and its diagonal
+word in slot 9 (gyro bias) or slot n (accelerometer bias).
+
+Results are written at fixed offsets from slot 0 of their column. Noise is
+added to the diagonal entry on its way into the RAM, after the position step
+has used the noise-free velocity result.
+
+===========================  ======  =======================================
+Columns                      Offset  Write
+===========================  ======  =======================================
+S and bias columns (RAM 1)   9-11    y_v of lanes 0, 1, 2, one entry each
+                             14-16   y_p of lanes 0, 1, 2
+                             17-19   y_r of lanes 0, 1, 2
+bias columns (RAM 0)         10      bias diagonal with noise
+J columns and T rows         9       word 2: y_v(0), y_v(1)
+(RAM 0)                      10      word 4: y_v(2)
+                             14      word 3: y_p(0), y_p(1)
+                             16      word 0: y_r(0), y_r(1)
+                             17      word 1: y_r(2), y_p(2)
+T rows only (RAM 0)          5       word 7 copied from the read register
+                             11, 12  words 5 and 6 copied
+===========================  ======  =======================================
+
+Each result is written at most seven cycles after its last product enters the
+operand stage, which is nine cycles after the read that fed it. Reads and
+writes of one RAM never share a cycle, and an assertion in the sequencer
+checks this and the nine-cycle distance between a write and a later read of
+the same word.
+
+The passes need little turnaround. The six Jacobian columns lie between the
+last bias column and the first row of T, so pass 2 starts right after pass 1.
+The last writes of pass 2 into RAM 0 overlap the first reads of the next
+sample, so we leave a gap of 7 cycles there. The coefficients of the next
+sample are loaded in that gap.
+
+* A sample takes 30 columns of 13 cycles and the gap: 30 x 13 + 7 = 397
+  cycles.
+* With three lanes that is 3 x 397 = 1,191 lane-cycles a sample, of which
+  3 x 390 = 1,170 carry products.
+* A window of 256 samples takes 256 x 397 = 101,632 cycles, plus about 30
+  cycles before the first sample starts and 184 cycles of factor read-out:
+  101,849 cycles from the first sample request to ``factor_done`` in
+  simulation.
+
+MAC lane stages
+---------------
+
+The estimates use slow-corner library delays of about 0.3 ns for a
+full-adder level or a four-input mux, 0.2 ns a level for the 48-bit
+carry-lookahead adder, 0.3 ns clock to output and 0.1 ns setup.
+
+==========  =====================================================  ==========
+Stage       Logic                                                  Estimate
+==========  =====================================================  ==========
+read        SRAM access into the read register                     SRAM
+operand     operand select (10 inputs) and coefficient select      3.2 ns
+            (13 inputs), Booth recoding and selection, three
+            carry-save levels from 13 rows to 4
+product     two carry-save levels, 48-bit adder                    2.8 ns
+accumulate  49-bit add, overflow test, saturation to 48 bits       2.7 ns
+round       source select, addend add, half-even rounding,         2.7 ns
+            saturation to 24 bits
+write       result select, noise add and saturation into the       SRAM
+            SRAM inputs
+==========  =====================================================  ==========
+
+The operand stage is the tightest. Every other stage lies within 0.5 ns of it
+by this estimate.
 
 Windows and factors
 -------------------
@@ -306,3 +540,394 @@ each 3x3 row by row (45), then the upper triangle of S row by row, S(i,j) for
 i = 0 to 14 and j = i to 14 (120). The Jacobian blocks are J(0..2, 0..2),
 J(3..5, 0..2), J(3..5, 3..5), J(6..8, 0..2) and J(6..8, 3..5). J(0..2, 3..5)
 is always zero and is not sent.
+
+Ring buffer
+-----------
+
+Sample n is stored at address n mod 256, its gyro axes in
+``u_sample_ram_gyro`` and its accelerometer axes in ``u_sample_ram_accel``.
+An accepted sample waits in the port's holding register until its write is
+made. The write is made in a cycle in which the window control issues no read
+and the protection rule allows it. A read and a write in the same cycle are
+ordered read first, so the write waits. ``imu_ready`` is a register that is low
+while the holding register is full, so it is low in the cycle after every
+transfer and rises in the cycle after the write. The holding register loads on
+every cycle in which ``imu_ready`` is high, so ``imu_valid`` only decides whether
+it counts as full.
+
+A read is issued by the window control (cycle 0) and delivered to the
+preintegrator three cycles later.
+
+=====  ===========================================================
+Cycle  Step
+=====  ===========================================================
+0      ``sample_read``, RAM address and enable
+1      RAM access
+2      read registers at the RAM outputs, then the bias correction
+       dg_i = sat24(g_i x 2^8 - bg_i) and da_i likewise
+3      corrected sample registers, ``sample_valid``, ``window_first``,
+       ``window_last``
+=====  ===========================================================
+
+A protected run starts at sample s and extends to the newest sample. The open
+live window is such a run from its first sample for as long as it is open, and
+a reintegration from its first sample until its factor has been written. The
+write of sample n replaces sample n - 256, so it is allowed only if
+(n - s) mod 2^32 < 256 for every active run. The check is made on the write
+itself, against the runs as they stand in that cycle. A sample that was
+accepted into the holding register in the cycle a reintegration was taken is
+therefore checked against the new run before it is written. The live run also
+covers samples that arrive while integration waits for a factor slot, so a long
+stream stall holds the IMU port instead of losing samples.
+
+A reintegration command is checked in the cycle it is taken, with
+
+    back = (SAMPLE_COUNT - 1 - REINT_END) mod 2^32
+
+and it is accepted iff 1 <= N <= 256 and back + N <= STORED_SAMPLES, where N is
+``REINT_LENGTH``. A ring write in the same cycle counts as done, so
+``SAMPLE_COUNT`` and ``STORED_SAMPLES`` are taken after it. Because the write is
+decided late in the cycle, both outcomes are prepared and the write selects
+one. With d = SAMPLE_COUNT - REINT_END the rule becomes
+1 <= d <= STORED_SAMPLES - N + 1, which needs one 32-bit subtraction and a
+10-bit comparison.
+
+Window control
+--------------
+
+The window control runs one window at a time through the preintegrator. A
+window is a live window, a reintegration or a replay of a live window.
+
+==================  ================================================================
+State               Meaning
+==================  ================================================================
+``WINDOW_IDLE``     no window in the engine
+``WINDOW_RUN``      samples of the current window are issued as they become
+                    available and the preintegrator requests them
+``WINDOW_DRAIN``    the last sample is issued; wait for ``window_done``
+``FACTOR_WAIT``     wait for a free slot and ``engine_idle``, then ``factor_start``
+``FACTOR_PACK``     wait for ``factor_done``
+==================  ================================================================
+
+A sample is available when its number differs from ``SAMPLE_COUNT``. The
+window's first sample is issued with ``window_first``, and the count of samples
+(``WINDOW_LENGTH`` for a live window, N for a reintegration) is loaded at that
+issue. The sample boundary is a cycle in which ``engine_idle`` is high and no
+sample was issued in the four cycles before, so a sample on its way through the
+read pipeline counts as in flight.
+
+* A live window opens when ``LIVE_ENABLE`` is set and none is open. Its first
+  sample is the next one written. After its factor is packed the next live
+  window starts with the following sample.
+* A ``START_REINTEGRATION`` command is recorded at once. While it waits, no
+  further sample of the current window is issued. It is taken at the next
+  sample boundary in ``WINDOW_IDLE`` or ``WINDOW_RUN``. A window whose last
+  sample has been issued is finished and packed first.
+* An accepted command replaces the window in the engine. A live window loses
+  its partial state, keeps its protection and is replayed from its first sample
+  once the reintegration's factor is packed. A command that arrives while
+  another one waits or runs is rejected and sets ``REJECTED``.
+* When ``LIVE_ENABLE`` is cleared, issue stops and the open live window is
+  discarded at the next sample boundary, or at once if it is not in the engine.
+
+The parameters pass through three sets:
+
+=======  ==================  ===============================  ==================================
+Set      Held in             Loaded                           Used by
+=======  ==================  ===============================  ==================================
+shadow   register file       register writes to 0x10 to 0x1D  register reads
+pending  register file       ``COMMIT``, all at once          the next window to start
+working  window control      at the issue of every window's   preintegrator, ingress biases
+                             first sample
+=======  ==================  ===============================  ==================================
+
+A commit and a window start in the same cycle give the window the pending set
+from before the commit. Each set has its own clock gate, as do the control and
+window registers. The gates of the register file are held open during reset,
+so that the groups also reset when a simulation starts with the reset already
+low.
+
+``SAMPLE_CYCLES`` takes the largest distance between the ``sample_begin`` pulses
+of consecutive samples of a window, saturating at 0xFFFF, when the window's
+``window_done`` arrives. ``WINDOW_CYCLES`` counts from the cycle in which an
+accepted command is taken to the cycle in which the last word of its factor is
+written, which is the second header word.
+
+Factor buffer and stream
+------------------------
+
+Slot s (0 to 3) occupies words 128 x (s mod 2) to 128 x (s mod 2) + 127 of
+``u_factor_ram_0`` for s < 2 and of ``u_factor_ram_1`` otherwise. The factor
+writer fills slots in order. Each data word from the preintegrator goes to word
+2 + index of the slot through one register stage. After ``factor_done`` the two
+header words follow, word 0 and then word 1, and only then is the slot marked
+ready, so the stream never reads a slot that is partly written. The sequence
+number counts written factors from 0 after a core reset. A factor writer write
+has priority over a stream read of the same RAM, and the read waits a cycle.
+
+The stream reads its slot word by word. A read reaches the output FIFO after
+three cycles: the RAM access, the read register at the RAM outputs, and the
+mux between the two RAMs into the FIFO. The FIFO has five entries in front of
+the output register. A read is issued only while the words in the FIFO plus the
+reads in the two pipeline stages are fewer than five, so every word in the read
+pipeline has a FIFO place waiting. Five entries also cover the loop from a FIFO
+pop to the next issue, so the stream sends a word in every cycle while
+``m_axis_tready`` is high.
+
+The output register loads from the FIFO when ``m_axis_tvalid`` is low or
+``m_axis_tready`` is high. ``m_axis_tready`` drives that load enable directly, so
+a word taken at an edge is replaced at the same edge and never sent twice. A
+slot is freed when its word 91, which carries ``m_axis_tlast``, is taken.
+``SLOTS_FULL`` reads 1 while all four slots hold finished factors.
+
+Clocks and resets
+-----------------
+
+The block has two clock domains. The register port front end is the only logic
+in ``reg_clk``, and everything else, the register file included, is in ``clk``.
+
+===========  ========  ===================================================================
+Clock        Period    Contents
+===========  ========  ===================================================================
+``clk``      7.30 ns   register file, ingress, window control, preintegrator, factor
+                       writer, stream, feature pipe, clk half of the register port
+``reg_clk``  20.0 ns   request capture and held fields, acknowledge synchronizer,
+                       ``reg_ack`` and ``reg_rdata`` registers
+===========  ========  ===================================================================
+
+Each domain has a reset synchronizer of two flops that asserts asynchronously
+and releases on the second rising edge. ``u_reset_core`` takes ``rst_n`` and
+resets the ``clk`` domain. ``u_reset_reg`` takes ``rst_n`` and ``reg_rst_n``
+combined by an AND gate, so the ``reg_clk`` front end is held by either reset.
+In scan mode (``scan_mode`` = 1) both synchronizers pass their raw input, so
+the tester drives every reset directly.
+
+Each reset is carried into the handshake logic of the other domain:
+
+* ``rst_n`` reaches the ``reg_clk`` side through the AND gate in front of
+  ``u_reset_reg``. It is asserted there asynchronously and released on
+  ``reg_clk``, so ``reg_ack`` falls at once when ``rst_n`` falls.
+* The ``reg_clk`` reset reaches the ``clk`` side through a plain two-flop
+  synchronizer (``u_port_reset_sync``), for assertion and release alike. Its
+  output clears the ``clk``-side acknowledge on a clock edge. We do not use an
+  asynchronous clear there, because the register file's write enable is formed
+  from that state, and an enable that changes between edges could corrupt a
+  configuration register.
+
+The two valid flops of the feature pipe take the synchronized core reset like
+every other flop in ``clk``. Features offered during the reset and in the first
+cycles after its release are dropped, as the interface specification states.
+
+The minimum reset length follows from the one reset that must be seen by the
+other clock while it is asserted. ``reg_rst_n`` reaches the ``clk`` side after
+two synchronizer stages and clears the acknowledge on the next edge. With one
+more period for a metastable first stage that is 4 x 7.30 ns = 29.2 ns.
+``rst_n`` needs no clock edge in either domain, since it clears both
+asynchronously. The requester is reset with ``reg_rst_n`` and must lower
+``reg_req`` while it is asserted. A requester that synchronizes its reset as
+this block does needs two stages and one edge of ``reg_clk`` for that, plus one
+period for metastability, 4 x 20.0 ns = 80 ns. We therefore ask for at least
+100 ns on each reset, five ``reg_clk`` periods.
+
+Register port crossing
+----------------------
+
+A transfer crosses by a four-phase handshake between a ``request`` flop in
+``reg_clk`` and an ``acknowledge`` flop in ``clk``:
+
+1. In ``reg_clk``, when ``reg_req`` is high, no transfer is in progress and the
+   synchronized acknowledge is low, ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   are copied into the held registers and ``request`` is set.
+2. ``request`` passes ``u_request_sync`` into ``clk``. In the first cycle in
+   which it is seen high, with the port out of reset and ``acknowledge`` low,
+   the access is made: a write strobe goes to the register file with the held
+   fields, and the register file's read data is loaded into the read hold
+   register. ``acknowledge`` is set at the same edge.
+3. ``acknowledge`` passes ``u_acknowledge_sync`` into ``reg_clk``. When it is
+   seen high, ``request`` is cleared, ``reg_ack`` is set and ``reg_rdata`` is
+   loaded from the read hold register.
+4. The ``clk`` side sees ``request`` low and clears ``acknowledge``.
+5. ``reg_ack`` falls in the cycle after ``reg_req`` is seen low. A new request
+   waits in step 1 until the synchronized acknowledge is low again.
+
+Only ``request``, ``acknowledge``, ``reg_ack``, ``reg_rdata`` and the
+synchronizers are reset. The held write flag, address and data and the read
+hold register have no reset, so a reset on either side never changes data that
+the other side may be sampling.
+
+==========================  ==============  =====================================
+Signal                      Direction       Crossing
+==========================  ==============  =====================================
+``request``                 reg_clk to clk  two-flop synchronizer
+``acknowledge``             clk to reg_clk  two-flop synchronizer
+reg_clk reset               reg_clk to clk  two-flop synchronizer
+held write flag, address,   reg_clk to clk  held data, used only in the access
+data                                        cycle that the synchronized request
+                                            starts
+read hold register          clk to reg_clk  held data, sampled only after the
+                                            synchronized acknowledge is seen
+==========================  ==============  =====================================
+
+From ``reg_req`` rising to ``reg_ack`` rising takes one ``reg_clk`` cycle to
+capture, at most four ``clk`` cycles (29.2 ns, under two ``reg_clk`` cycles) for
+the request synchronizer and the access, two ``reg_clk`` cycles for the
+acknowledge synchronizer and one for ``reg_ack``, six cycles in all. The
+simulations measured six at every clock phase, within the 12 of the interface
+specification.
+
+The outcome of a reset alone in each phase is listed below. The phases are
+those of the interface specification (section Register port). Both resets
+together behave as ``rst_n`` alone, except that the requester is reset as well.
+
+=====================  ========================================  ========================================
+Phase                  ``reg_rst_n`` alone                       ``rst_n`` alone
+=====================  ========================================  ========================================
+1, request raised      Performed once if the request was seen    The access, if made, is undone by the
+                       on the ``clk`` side before the            reset. ``reg_req`` is still high, so the
+                       synchronized reset, otherwise not at      transfer is made exactly once after
+                       all. ``reg_ack`` stays low.               both sides leave reset.
+2, access made         Performed once. ``reg_ack`` never rises   As in phase 1.
+                       and the requester, reset too, reads
+                       ``STATUS`` to find out.
+3, ``reg_ack`` high    ``reg_ack`` falls. Nothing is repeated.   ``reg_ack`` falls at once. A request
+                                                                 still high at release is taken as a new
+                                                                 request and made once.
+4, return to zero      No access is pending. The next request    As for ``reg_rst_n``.
+                       waits until both sides are out of reset.
+=====================  ========================================  ========================================
+
+Memories
+--------
+
+Six ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros (596.48 x 118.78 um, pins on
+Metal2 along one long edge, Metal1 to Metal4 blocked) sit behind the
+``sram_256x48`` wrapper, which ties the test inputs inactive and ``A_DLY`` to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Use
+     - Place and orientation
+   * - ``u_sample_ram_gyro``, ``u_sample_ram_accel``
+     - ring buffer of raw samples, one sample per address
+     - south-west and south-east corners, pins facing north
+   * - ``u_cov_ram_0``, ``u_cov_ram_1``
+     - S, J, T, two entries per word, ping-pong between passes
+     - centre, a facing pair; ``u_cov_ram_1`` above with pins facing south
+   * - ``u_factor_ram_0``, ``u_factor_ram_1``
+     - four factor slots, two per macro
+     - north-west and north-east corners, pins facing south
+
+Read access at the slow corner is about 5.3 ns of the 7.30 ns period, so every
+read is captured in a register at the macro's outputs with no logic in between.
+A mux between the two RAMs of a pair is in the following stage.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 0.22 ns of setup
+uncertainty and 5% OCV.
+
+* SRAM read: 7.30 - 0.22 - 5.3 x 1.05 - 0.2 (capture setup) leaves about
+  1.3 ns for the wire to the read register, plus the early SRAM clock of
+  0.5 ns.
+* Multiplier: a whole 24x24 product is about 5.9 ns of logic (Booth select
+  1.2 ns, a 13-to-2 reduction 2.5 ns, a 48-bit adder 1.6 ns, with clock to
+  output and setup), so each of its two stages holds about 3 ns. Light work
+  (accumulate, round, saturate, pack) is merged into neighbouring stages, so
+  every stage of a lane and of the exponential pipeline lands within 1.5 ns of
+  the tightest stage's slack, SRAM access stages aside.
+* Feature bus: pin to first stage 7.30 - 3.3 - 0.22 leaves about 3.7 ns; stage
+  to stage about 6.5 ns for some 1.2 mm of buffered wire; last stage to pin
+  about 3.7 ns.
+* AXI4-Stream: ``m_axis_tready`` drives the load enable of the 50 flops of the
+  output register, 7.30 - 3.65 - 0.22 leaves about 3.4 ns for a two-level
+  enable tree and the mux. The output flops sit next to their pins.
+* IMU port: 7.30 - 2.9 - 0.22 leaves about 4.2 ns from the pin to the holding
+  register.
+* Register port: 8 ns in and out of the 20 ns period, with the port registers
+  at the south edge.
+* Crossings between ``clk`` and ``reg_clk`` and the asynchronous reset inputs
+  are bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.3 ns, with
+  ``set_false_path -hold`` on the same paths.
+
+Floorplan
+---------
+
+The data flows from south to north: samples enter at the south edge, the
+exponential pipeline and the delta-state unit sit above the sample RAMs, the
+MAC array surrounds the covariance pair in the middle, and the factor writer and
+AXI4-Stream port are at the top.
+
+::
+
+    north   [ factor_ram_0 ]   AXI pins, stream out   [ factor_ram_1 ]
+                factor writer, feature pipe band (bus runs straight W to E)
+            lanes              [ cov_ram_1  (pins S) ]        lanes
+    west    lanes        hub: read registers, sequencer       lanes      east
+    feat    lanes              [ cov_ram_0  (pins N) ]        lanes      feat
+    in             exponential pipeline, delta-state                      out
+    south   [ sample_ram_gyro ]  IMU, register, clock pins  [ sample_ram_accel ]
+
+* The covariance RAMs face each other across a channel of about 150 um that
+  holds registers only: both read registers, the write-back data, mask,
+  address and control registers, and the cloned select and write-enable
+  registers. The sequencer's schedule logic sits just north of
+  ``u_cov_ram_1``. Operands are broadcast sideways along the channel, so no
+  per-cycle path crosses an SRAM.
+* The feature bus runs straight across the band north of the covariance pair
+  on Metal5 and Metal3. Its first stage sits within about 300 um of the west
+  edge and its second within about 300 um of the east edge.
+* Macros have a 20 um halo. Soft blockages cover the mouths of the channels
+  beside the SRAMs.
+* Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+Metal1 follow-pins carry the rows, with Metal5 horizontal and TopMetal1 vertical
+straps above. The block's supply pins are the TopMetal1 straps, which the
+chip's TopMetal2 feeds. Every SRAM has its own macro grid of Metal5 straps at a
+pitch of 30 um or less, tied to TopMetal1 and placed by the macro's orientation
+so that they cross the ``VDD!`` band (38.8 um next to the pin edge), the
+``VDDARRAY!`` band (73.3 um at the far side) and ``VSS!``. Static IR drop at the
+workload's power must stay at most 3% on each rail. With an estimated 40 mW at
+the typical corner (about 33 mA), a strap pitch near 100 um leaves ample
+margin; the pitch is confirmed by the first drop analysis.
+
+Clock tree, clock gating and scan
+---------------------------------
+
+* ``clk`` enters at the south edge. Leaf clusters hold at most 8 sinks, the
+  kit's fanout limit. The six SRAM clock pins are clocked 0.5 to 1.0 ns ahead of
+  the register tree's mean, which gives the read paths room and eases hold at
+  the SRAM inputs (0.85 to 1.4 ns of hold at the slow corner); hold buffers make
+  up the rest.
+* Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper
+  with the test enable tied to ``scan_en``: one for each lane, the exponential
+  pipeline, the delta-state unit and the factor writer, and one for each group
+  of configuration registers.
+* Full scan: flops are swapped for scan flops after the floorplan and stitched
+  by location after the first global placement, 8 chains in ``clk`` and 1 in
+  ``reg_clk``. No chain mixes clocks and none ends on a synchronizer's first
+  stage. ``scan_mode`` bypasses the reset synchronizers so that the tester
+  controls every reset, and ``scan_en`` has its own buffer tree.
+* Registers in the lanes and the sequencer that drive more than 24 loads after
+  placement are cloned. The list of cloned registers with their loads is a
+  hand-off report, and equivalence must hold after cloning.
+
+Sign-off modes
+--------------
+
+=======  ==========================  =====================================
+Mode     Clocks                      Case analysis
+=======  ==========================  =====================================
+func     ``clk`` 7.30 ns,            ``scan_en`` = 0, ``scan_mode`` = 0
+         ``reg_clk`` 20.0 ns
+shift    both 40 ns (25 MHz)         ``scan_en`` = 1, ``scan_mode`` = 1
+=======  ==========================  =====================================
+
+Uncertainty is 0.22 ns for setup and 0.05 ns for hold on every clock in every
+mode. OCV is 5% early and late on cells and nets. Setup is closed at
+slow_1p08V_125C and hold at every corner.
