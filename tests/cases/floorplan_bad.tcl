@@ -1,8 +1,7 @@
-# Damages a placed database in three ways that check_floorplan.tcl must catch: a covariance RAM turned to
-# face away from the channel, two feature bus pins swapped, and a scan chain cut.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
+# COVARIANCE RAM TURNED AWAY FROM THE CHANNEL
 foreach inst [$block getInsts] {
   if {[string match *u_cov_ram_1* [$inst getName]] && [[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -10,6 +9,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FEATURE BITS 5 AND 6 SWAPPED
 set low [lindex [[$block findBTerm {feat_in_data[5]}] getBPins] 0]
 set high [lindex [[$block findBTerm {feat_in_data[6]}] getBPins] 0]
 set low_box [lindex [$low getBoxes] 0]
@@ -23,6 +23,7 @@ foreach {bpin delta} [list $low $shift $high [expr {-$shift}]] {
   odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $delta}] $x1 [expr {$y1 + $delta}]
 }
 
+# CHAIN 3 CUT
 set out [$block findBTerm {scan_out[3]}]
 $out disconnect
 
