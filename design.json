@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kampen_model.py",

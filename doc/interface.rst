@@ -119,7 +119,7 @@ Address  Name                  Access  Reset value  Content
 The parameter registers 0x10 to 0x1D are shadow registers and read back what
 was written. ``COMMIT`` copies all of them at once into the pending set, which
 every window loads when its first sample is integrated. A write to
-``WINDOW_LENGTH`` of 0 or above 256 is ignored. The window length is loaded by
+``WINDOW_LENGTH`` whose whole 32-bit value is 0 or above 256 is ignored. The window length is loaded by
 each live window when it starts.
 
 STATUS bits:

@@ -457,8 +457,8 @@ class Core:
         elif address == STATUS:
             self.status &= ~value
         elif address == WINDOW_LENGTH:
-            if 1 <= value & 0x1FF <= 256:
-                self.window_length = value & 0x1FF
+            if 1 <= value <= 256:
+                self.window_length = value
         elif address == REINT_END:
             self.reint_end = value
         elif address == REINT_LENGTH:

@@ -639,7 +639,7 @@ class Windows(unittest.TestCase):
 
     def test_window_length_limits(self):
         core = model.Core()
-        for value in (0, 257, 512):
+        for value in (0, 257, 512, 513, 0x5A5A5A5A):
             core.write(model.WINDOW_LENGTH, value)
             self.assertEqual(core.read(model.WINDOW_LENGTH), 100)
         core.write(model.WINDOW_LENGTH, 256)
