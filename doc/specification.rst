@@ -796,6 +796,41 @@ Phase                  ``reg_rst_n`` alone                       ``rst_n`` alone
                        waits until both sides are out of reset.
 =====================  ========================================  ========================================
 
+Sizing
+------
+
+The first synthesis of the full design (slow corner, registers kept) counts
+the cells of each unit below, as logic cells and registers without buffers and
+ties. Synthesis optimizes across module borders, so the split is approximate.
+
+=================================  ======  ==========  ========
+Unit                               Logic   Registers   Planned
+=================================  ======  ==========  ========
+SO(3) exponential (3 multipliers)  17,672  1,854       8,000
+delta-state unit                   6,162   1,079       3,000
+MAC lane, each of three            4,662   804         4,000
+MAC array broadcast                409     0
+sequencer and covariance RAM hub   2,600   337         1,200
+preintegrator glue                 1,087   97
+ingress                            951     388         1,500
+register port and file             1,481   840         1,500
+window control                     1,022   586
+factor writer and stream           1,346   544         1,500
+feature pipe                       0       258         300
+reset synchronizers                0       4
+top-level glue                     1,258   0
+total                              47,974  8,399       32,000
+=================================  ======  ==========  ========
+
+The total is 56,373 cells, 60,231 with buffers and ties. The exponential and
+the delta-state unit take most of the excess over the plan: their exact sums
+need wide rounding adders (up to 53 bits) beside every multiplier, and the
+exponential keeps about 1,100 registers of intermediate values for its stage
+table. Each further lane would add about 5,500 cells. Three lanes give the
+count nearest 32,000 within the accepted range of 3 to 5, and three is also
+the count that the schedule uses, one lane for each row of a three-row block,
+so ``NUM_LANES`` is 3.
+
 Memories
 --------
 
