@@ -26,3 +26,11 @@ endef
 define run_equiv
 tools/equiv.sh $(1) $(2) $(3) $(4) "$(RTL_FILES)" $(TOP) $(THREADS)
 endef
+
+# SIMULATION
+SIM_VERSION = poppy --version
+
+# four-state simulation with the kit's cell models: $(1) file list, $(2) top, $(3) log, $(4) plusargs
+define run_sim
+poppy sim -f $(1) --top $(2) --seed 1 -nospecify --threads 1 --build-threads $(THREADS) $(4) > $(3) 2>&1
+endef
