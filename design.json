@@ -68,7 +68,8 @@
       "+test=feature",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

@@ -222,19 +222,26 @@ def update_deltas(rotation, velocity, position, increment, h):
 
 def column(k, x):
     """Return L(x) as nine entries and whether any lane add saturated."""
+    y, lanes = column_lanes(k, x)
+    return y, any(lanes)
+
+
+def column_lanes(k, x):
+    """Return L(x) and, for each lane, whether one of its adds saturated."""
     xr, xv, xp, xg, xa = x[0:3], x[3:6], x[6:9], x[9:12], x[12:15]
-    saturated = False
+    lanes = [False] * 3
+    lane = 0
 
     def add(acc, term):
-        nonlocal saturated
         total = acc + term
         limited = sat48(total)
         if limited != total:
-            saturated = True
+            lanes[lane] = True
         return limited
 
     y = [0] * 9
     for a in range(3):
+        lane = a
         acc = 0
         for m in range(3):
             acc = add(acc, k.a21[a][m] * xr[m])
@@ -254,20 +261,28 @@ def column(k, x):
         y_p = sat24(rne(add(acc, xp[a] * ONE), 22))
 
         y[a], y[3 + a], y[6 + a] = y_r, y_v, y_p
-    return y, saturated
+    return y, lanes
 
 
 # PASSES
 
-def propagate(covariance, jacobian, k, parameters):
-    """Return S', J', T and whether any lane add saturated."""
+def propagate(covariance, jacobian, k, parameters, lanes=None):
+    """Return S', J', T and whether any lane add saturated. A list given as lanes collects each lane's flag."""
     s = covariance
+    lanes = [False] * 3 if lanes is None else lanes
+
+    def apply(x):
+        y, flags = column_lanes(k, x)
+        for lane in range(3):
+            lanes[lane] |= flags[lane]
+        return y, any(flags)
+
     saturated = False
 
     # pass 1
     t = [[0] * 15 for _ in range(9)]
     for col in range(15):
-        y, flag = column(k, [s[row][col] for row in range(15)])
+        y, flag = apply([s[row][col] for row in range(15)])
         saturated |= flag
         for row in range(9):
             t[row][col] = y[row]
@@ -275,7 +290,7 @@ def propagate(covariance, jacobian, k, parameters):
     for col in range(6):
         unit = [0] * 6
         unit[col] = UNIT
-        y, flag = column(k, [jacobian[row][col] for row in range(9)] + unit)
+        y, flag = apply([jacobian[row][col] for row in range(9)] + unit)
         saturated |= flag
         for row in range(9):
             new_jacobian[row][col] = y[row]
@@ -283,7 +298,7 @@ def propagate(covariance, jacobian, k, parameters):
     # pass 2
     new = [[0] * 15 for _ in range(15)]
     for col in range(9):
-        y, flag = column(k, t[col])
+        y, flag = apply(t[col])
         saturated |= flag
         for row in range(9):
             new[row][col] = y[row]
@@ -316,6 +331,7 @@ class Window:
         self.covariance = [[0] * 15 for _ in range(15)]
         self.jacobian = [[0] * 6 for _ in range(9)]
         self.saturated = False
+        self.lane_saturated = [False] * 3
         self.records = [] if trace else None
 
     @property
@@ -335,7 +351,7 @@ class Window:
 
         k = coefficients(self.rotation, increment, h)
         covariance, jacobian, t, saturated = propagate(
-            self.covariance, self.jacobian, k, self.parameters)
+            self.covariance, self.jacobian, k, self.parameters, self.lane_saturated)
         rotation, velocity, position, u = update_deltas(
             self.rotation, self.velocity, self.position, increment, h)
 
@@ -411,6 +427,7 @@ class Factor:
     length: int
     saturated: bool
     records: list = None
+    lanes: tuple = ()           # saturation flag of each lane
 
 
 class Core:
@@ -529,7 +546,7 @@ class Core:
         words = pack_factor(window, window.end, self.sequence)
         self.factors.append(Factor(self.sequence, words, window.reintegrated, window.label,
                                    window.first, window.end, window.length,
-                                   window.saturated, window.records))
+                                   window.saturated, window.records, tuple(window.lane_saturated)))
         self.sequence = (self.sequence + 1) & 0xFFFF
 
     def discard(self, window, reason):
@@ -666,6 +683,38 @@ SCENARIOS = {
 }
 
 
+# The corners scenario runs live windows back to back, each with its own
+# parameter set and samples, read from params_corners.hex (the 14 parameter
+# registers and the window length of each window) and samples_corners.hex.
+
+def corners(core, windows):
+    core.write(CONTROL, LIVE_ENABLE)
+    for parameters, words in windows:
+        core.load_parameters(parameters)
+        core.write(WINDOW_LENGTH, len(words))
+        core.samples(words)
+
+
+def load_corners(cases=CASES):
+    words = read_hex(os.path.join(cases, "samples_corners.hex"))
+    registers = read_hex(os.path.join(cases, "params_corners.hex"))
+    count = len(PARAMETER_NAMES) + 1
+    windows = []
+    for index in range(0, len(registers), count):
+        length = registers[index + count - 1]
+        windows.append((Parameters.from_registers(registers[index:index + count - 1]), words[:length]))
+        words = words[length:]
+    return windows
+
+
+def run_corners(windows, labels=None, trace=False):
+    core = Core(labels, trace)
+    corners(core, windows)
+    if len(core.factors) != len(windows):
+        raise RuntimeError(f"corners gave {len(core.factors)} factors for {len(windows)} windows")
+    return core
+
+
 def run_scenario(name, stimulus, trace=False):
     motion, extreme, sets = stimulus
     labels = {parameters.registers(): label for label, parameters in sets.items()}
@@ -735,7 +784,7 @@ def describe(factor):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Kampen-IPU reference model")
-    parser.add_argument("--scenario", choices=sorted(SCENARIOS))
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS) + ["corners"])
     parser.add_argument("--cases", default=CASES, help="folder with the stimulus files")
     parser.add_argument("--dump", action="store_true", help="intermediate values per sample")
     parser.add_argument("--factor", type=int, action="append", help="only this factor sequence number")
@@ -748,7 +797,10 @@ def main(argv=None):
     if args.scenario is None:
         parser.error("give --scenario, one of " + ", ".join(sorted(SCENARIOS)))
 
-    core = run_scenario(args.scenario, load_stimulus(args.cases), trace=args.dump)
+    if args.scenario == "corners":
+        core = run_corners(load_corners(args.cases), trace=args.dump)
+    else:
+        core = run_scenario(args.scenario, load_stimulus(args.cases), trace=args.dump)
     entries = [tuple(int(part) for part in text.split(",")) for text in args.entry]
     out = sys.stdout
 

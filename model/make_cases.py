@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -91,6 +92,107 @@ def largest_theta(words, parameters):
     return largest
 
 
+# CORNER CASES
+# A gyro scale of 2^10 with zero bias makes theta equal the raw gyro sample,
+# so the samples of the tie window set theta directly.
+
+TIE_GYRO_SCALE = 1 << 10
+TIE_VALUES = (0, 1, 2, 3, 5, 7, 2047, 2048, 2049, 2895, 2896, 2897, 4096, 4097, 5793)
+FULL = 0x7FFFFF
+CORNER_VALUES = (0, 1, -1, FULL, -FULL - 1, 1 << 22, -(1 << 22))
+
+
+def rounding_inputs(theta):
+    """Sums that R_inc and Jr round by 22, keyed by matrix ("R" or "J") and entry."""
+    step = model.exponential(theta)
+    w = model.skew(theta)
+    sums = {}
+    for i in range(3):
+        for j in range(3):
+            if i == j:
+                sums["R", i, j] = (1 << 44) + step.b * step.d[i]
+                sums["J", i, j] = (1 << 44) + step.c * step.d[i]
+            else:
+                sums["R", i, j] = step.b * step.s[i, j] + step.a * w[i][j]
+                sums["J", i, j] = step.c * step.s[i, j] - step.b * w[i][j]
+    return sums
+
+
+def exact_ties(theta):
+    """Entries whose sum lies exactly half way, with the parity of the quotient below it."""
+    return {(key, (value >> 22) & 1) for key, value in rounding_inputs(theta).items()
+            if value % (1 << 22) == 1 << 21}
+
+
+def tie_thetas():
+    """A few rotations that between them put every R_inc and Jr entry on a tie of either parity."""
+    values = sorted({sign * value for value in TIE_VALUES for sign in (1, -1)})
+    candidates = {}
+    for theta in itertools.product(values, repeat=3):
+        ties = exact_ties(list(theta))
+        if ties:
+            candidates[theta] = ties
+    wanted = set().union(*candidates.values())
+    chosen = []
+    while wanted:
+        theta = max(sorted(candidates), key=lambda key: len(candidates[key] & wanted))
+        chosen.append(theta)
+        wanted -= candidates[theta]
+    return chosen
+
+
+def lane_window(lane):
+    """Two samples with dv at full scale across the axis of the lane, so that only that lane's sums overflow."""
+    accel = [-32768] * 3
+    accel[lane] = 0
+    words = [model.pack_sample((0, 0, 0), accel)] * 2
+    parameters = model.Parameters((0, 0, 0), (0, 0, 0), 0, FULL, (1 << 21) + lane, (FULL, 0, 0, 0, FULL))
+    return parameters, words
+
+
+def random_parameters(generator):
+    def value():
+        if generator.random() < 0.4:
+            return generator.choice(CORNER_VALUES)
+        return generator.randint(-FULL - 1, FULL)
+
+    values = [value() for _ in model.PARAMETER_NAMES]
+    return model.Parameters.from_registers([item & 0xFFFFFF for item in values])
+
+
+def random_samples(generator, count):
+    corners = (32767, -32768, 1, -1, 0)
+    words = []
+    for _ in range(count):
+        fields = [generator.choice(corners) if generator.random() < 0.3 else generator.randint(-32768, 32767)
+                  for _ in range(6)]
+        words.append(model.pack_sample(fields[0:3], fields[3:6]))
+    return words
+
+
+def corner_windows():
+    """Parameter set, label and samples of each window of the corners scenario."""
+    generator = random.Random(20261223)
+    windows = []
+
+    tie_parameters = model.Parameters((0, 0, 0), (0, 0, 0), TIE_GYRO_SCALE, 20565, 2097,
+                                      (100, 200, 0, 1 << 22, 1))
+    tie_words = [model.pack_sample((0, 0, 0), (300, -200, 2048))]
+    for theta in tie_thetas():
+        accel = [generator.randint(-3000, 3000) for _ in range(3)]
+        tie_words.append(model.pack_sample(theta, accel))
+    windows.append((tie_parameters, "ties", tie_words))
+
+    for lane in range(3):
+        parameters, words = lane_window(lane)
+        windows.append((parameters, f"lane {lane}", words))
+
+    for index in range(4):
+        windows.append((random_parameters(generator), f"random {index}",
+                        random_samples(generator, generator.randint(3, 8))))
+    return windows
+
+
 # FILES
 
 def hex_lines(values, digits):
@@ -127,6 +229,20 @@ def render():
         "params.hex": hex_lines([value for label in model.PARAMETER_SETS
                                  for value in sets[label].registers()], 8),
     }
+    windows = corner_windows()
+    labels = {parameters.registers(): label for parameters, label, _ in windows}
+    core = model.run_corners([(parameters, words) for parameters, _, words in windows], labels)
+    for factor, (_, label, _) in zip(core.factors, windows):
+        if label.startswith("lane"):
+            lanes = [index == int(label[-1]) for index in range(3)]
+            if list(factor.lanes) != lanes:
+                raise RuntimeError(f"window {label} saturates lanes {factor.lanes}")
+    files["samples_corners.hex"] = hex_lines([word for _, _, words in windows for word in words], 24)
+    files["params_corners.hex"] = hex_lines([value for parameters, _, words in windows
+                                             for value in parameters.registers() + (len(words),)], 8)
+    files["factors_corners.hex"] = hex_lines([word for factor in core.factors for word in factor.words], 12)
+    files["factors_corners.txt"] = metadata("corners", core)
+
     for name in model.SCENARIOS:
         core = model.run_scenario(name, (motion, extreme, sets))
         files[f"factors_{name}.hex"] = hex_lines(

@@ -654,6 +654,69 @@ class Windows(unittest.TestCase):
         self.assertEqual((last.sequence, last.first, last.end, last.reintegrated), (4, 0, 3, True))
 
 
+# CORNER CASES
+
+class CornerCases(unittest.TestCase):
+    @functools.lru_cache(maxsize=None)
+    def windows(self):
+        return make_cases.corner_windows()
+
+    def run_window(self, index, change=None):
+        """Factor words of one corner window; change (sample, entry, parity) rounds one entry the other way."""
+        parameters, _, words = self.windows()[index]
+        exponential = model.exponential
+        calls = [0]
+
+        def changed(theta, dv=(0, 0, 0)):
+            step = exponential(theta, dv)
+            if change is not None and calls[0] == change[0]:
+                (matrix, i, j), parity = change[1], change[2]
+                target = step.rotation if matrix == "R" else step.jacobian
+                target[i][j] += 1 if parity == 0 else -1
+            calls[0] += 1
+            return step
+
+        model.exponential = changed
+        try:
+            return model.run_corners([(parameters, words)]).factors[0]
+        finally:
+            model.exponential = exponential
+
+    def test_ties_cover_every_entry_and_parity(self):
+        ties = set()
+        for theta in make_cases.tie_thetas():
+            ties |= make_cases.exact_ties(list(theta))
+        self.assertEqual(len(ties), 30)
+
+    def test_tie_sums_match_the_model(self):
+        for theta in make_cases.tie_thetas():
+            step = model.exponential(list(theta))
+            for (matrix, i, j), value in make_cases.rounding_inputs(list(theta)).items():
+                target = step.rotation if matrix == "R" else step.jacobian
+                self.assertEqual(target[i][j], model.sat24(model.rne(value, 22)))
+
+    def test_every_tie_reaches_the_factor(self):
+        parameters, label, words = self.windows()[0]
+        self.assertEqual(label, "ties")
+        base = self.run_window(0).words
+        for index, word in enumerate(words):
+            gyro, _ = model.unpack_sample(word)
+            self.assertEqual(model.scale(*model.ingress(gyro, (0, 0, 0), parameters), parameters)[0], gyro)
+            for entry, parity in sorted(make_cases.exact_ties(gyro)):
+                self.assertNotEqual(self.run_window(0, (index, entry, parity)).words, base,
+                                    f"tie of {entry} in sample {index}")
+
+    def test_lane_windows_saturate_one_lane(self):
+        for lane in range(3):
+            factor = self.run_window(1 + lane)
+            self.assertEqual(list(factor.lanes), [index == lane for index in range(3)])
+            self.assertEqual((factor.words[0] >> 17) & 1, 1)
+
+    def test_committed_corners_read_back(self):
+        windows = [(parameters, words) for parameters, _, words in self.windows()]
+        self.assertEqual(model.load_corners(), windows)
+
+
 # GENERATED FILES
 
 @functools.lru_cache(maxsize=None)
@@ -702,6 +765,10 @@ class Vectors(unittest.TestCase):
         self.assertEqual(len(files["samples_motion.hex"].splitlines()), 1025)
         self.assertEqual(len(files["samples_extreme.hex"].splitlines()), 65)
         self.assertEqual(len(files["params.hex"].splitlines()), 57)
+        windows = make_cases.corner_windows()
+        self.assertEqual(len(files["factors_corners.hex"].splitlines()), 1 + 92 * len(windows))
+        self.assertEqual(len(files["params_corners.hex"].splitlines()), 1 + 15 * len(windows))
+        self.assertLessEqual(sum(len(words) for _, _, words in windows), 64)
 
 
 if __name__ == "__main__":

@@ -33,6 +33,10 @@ module kampen_ipu_tb;
     localparam int          REGISTER_ACK_CYCLES = 12;
     localparam real         RESET_MIN_NS        = 100.0;
     localparam int          ERROR_LIMIT         = 20;
+    localparam int          CORNER_WINDOWS      = 8;
+    localparam int          PLAN_WORDS          = 15;    // parameter registers and window length
+    localparam int          RACE_ATTEMPTS       = 24;
+    localparam int          RACE_LEAD           = 15;    // middle of the sweep, in cycles before the first stream word
 
     // PORTS
     logic         clk = 1'b0;
@@ -103,6 +107,8 @@ module kampen_ipu_tb;
     logic [95:0] motion_samples [0:1023];
     logic [95:0] extreme_samples [0:63];
     logic [31:0] parameter_sets [0:55];
+    logic [95:0] corner_samples [0:63];
+    logic [31:0] corner_plan [0:CORNER_WINDOWS * PLAN_WORDS - 1];
     logic [47:0] expected_words [0:2047];
 
     // ERRORS AND RANDOM NUMBERS
@@ -273,6 +279,7 @@ module kampen_ipu_tb;
     int          imu_limit = 0;           // samples 0 to imu_limit - 1 are offered
     int          imu_idle_percent = 0;
     bit          imu_extreme = 1'b0;
+    bit          imu_corners = 1'b0;
     bit          imu_idle_noise = 1'b1;  // random data while imu_valid is low
     bit          imu_pending = 1'b0;
     int          imu_blocked = 0;
@@ -281,6 +288,8 @@ module kampen_ipu_tb;
     function automatic logic [95:0] sample_data(input int number);
         if (imu_extreme)
             return extreme_samples[number % 64];
+        if (imu_corners)
+            return corner_samples[number % 64];
         return motion_samples[number % 1024];
     endfunction
 
@@ -355,6 +364,8 @@ module kampen_ipu_tb;
     bit          expect_any = 1'b0;       // framing checks only
     bit          expect_model_header = 1'b1;
     string       stream_phase = "";
+    int          race_first_factor = 0;
+    int          race_end [0:63];         // end sample of each factor of the LIVE_ENABLE race
 
     function automatic logic [47:0] header_word_0(input int length, input bit reintegrated, input bit saturated);
         return {FACTOR_TAG, 6'd0, saturated, reintegrated, 7'd0, length[8:0]};
@@ -426,6 +437,20 @@ module kampen_ipu_tb;
                     expect_data_factor = 4;
                     expect_model_header = 1'b0;
                     expect_known = factor_number == 0;
+                end
+            end
+            "corners": begin
+                expect_length = corner_plan[(factor_number % CORNER_WINDOWS) * PLAN_WORDS + PLAN_WORDS - 1];
+                expect_last_sample = -1;
+                for (int window = 0; window <= factor_number && window < CORNER_WINDOWS; window++)
+                    expect_last_sample += corner_plan[window * PLAN_WORDS + PLAN_WORDS - 1];
+                expect_data_factor = factor_number;
+                expect_known = factor_number < CORNER_WINDOWS;
+                if (stream_phase == "race") begin
+                    expect_length = 1;
+                    expect_last_sample = race_end[(factor_number - race_first_factor) % 64];
+                    expect_data_factor = -1;
+                    expect_known = factor_number >= race_first_factor;
                 end
             end
             "reset_core": begin
@@ -1199,6 +1224,82 @@ module kampen_ipu_tb;
         wait_for_factors(1, 150000);
     endtask
 
+    // Live windows back to back, each with its own parameter set: rounding
+    // ties in the exponential, saturation in one lane alone and random sets
+    // with corner values. Then LIVE_ENABLE is cleared in a sweep of cycles
+    // around the end of a factor.
+    task automatic test_corners();
+        logic [31:0] status;
+        bit          saturated;
+        int          taken_cycle;
+        int          word_latency;
+
+        load_factors("corners", CORNER_WINDOWS, 0);
+        imu_corners = 1'b1;
+        start_run(200.0);
+        register_write(ADDR_STATUS, STATUS_CORE_RESET);
+        register_write(ADDR_CONTROL, 32'h1);
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+
+        // PARAMETER SETS AND WINDOWS
+        for (int window = 0; window < CORNER_WINDOWS; window++) begin
+            for (int index = 0; index < PARAMETER_COUNT; index++)
+                register_write(ADDR_PARAMETERS + index[7:0], corner_plan[window * PLAN_WORDS + index]);
+            register_write(ADDR_COMMAND, COMMAND_COMMIT);
+            register_write(ADDR_WINDOW_LENGTH, corner_plan[window * PLAN_WORDS + PLAN_WORDS - 1]);
+            imu_limit += corner_plan[window * PLAN_WORDS + PLAN_WORDS - 1];
+            wait_for_factors(window + 1, 20000);
+
+            // The sticky bit follows the model's flag of this factor.
+            saturated = expected_words[window * FACTOR_WORDS][17];
+            register_read(ADDR_STATUS, status);
+            if (status[1] !== saturated)
+                fail($sformatf("STATUS is %h after corner window %0d, SATURATED expected %b", status, window,
+                               saturated));
+            register_write(ADDR_STATUS, STATUS_SATURATED);
+        end
+        register_expect(ADDR_SAMPLE_COUNT, imu_taken, "sample count after the corner windows");
+
+        // LIVE_ENABLE RACE
+        // Windows of one sample. The first measures the cycles from a sample
+        // to its first stream word. In each later one the write of 0 lands in
+        // another cycle around the end of the factor, and in every case the
+        // sample offered while live integration is off must be skipped, so
+        // that the next window starts with the sample after it.
+        stream_phase = "race";
+        race_first_factor = stream_factors;
+        imu_corners = 1'b0;
+        ready_mode = READY_HIGH;
+        configure(0, 1);
+        race_end[0] = imu_taken;
+        imu_limit = imu_taken + 1;
+        wait (imu_taken == imu_limit);
+        taken_cycle = clk_cycle;
+        wait (m_axis_tvalid === 1'b1);
+        word_latency = clk_cycle - taken_cycle;
+        wait_for_factors(race_first_factor + 1, 5000);
+        for (int attempt = 0; attempt < RACE_ATTEMPTS; attempt++) begin
+            race_end[2 * attempt + 1] = imu_taken;
+            race_end[2 * attempt + 2] = imu_taken + 2;
+            @(negedge reg_clk);
+            repeat (attempt % 3) @(negedge clk);
+            imu_limit = imu_taken + 1;
+            wait (imu_taken == imu_limit);
+            wait_cycles(word_latency - RACE_LEAD + attempt / 2 - RACE_ATTEMPTS / 4);
+            register_write(ADDR_CONTROL, 32'h0);
+            wait_for_factors(race_first_factor + 2 * attempt + 2, 5000);
+            wait_cycles(10);
+            imu_limit = imu_taken + 1;
+            wait (imu_taken == imu_limit);
+            wait_cycles(10);
+            register_write(ADDR_CONTROL, 32'h1);
+            imu_limit = imu_taken + 1;
+            wait_for_factors(race_first_factor + 2 * attempt + 3, 5000);
+        end
+        register_expect(ADDR_SAMPLE_COUNT, imu_taken, "sample count after the LIVE_ENABLE race");
+    endtask
+
     task automatic test_registers();
         logic [31:0] data;
         logic [31:0] patterns [0:3];
@@ -1594,6 +1695,8 @@ module kampen_ipu_tb;
         $readmemh("tests/cases/samples_motion.hex", motion_samples);
         $readmemh("tests/cases/samples_extreme.hex", extreme_samples);
         $readmemh("tests/cases/params.hex", parameter_sets);
+        $readmemh("tests/cases/samples_corners.hex", corner_samples);
+        $readmemh("tests/cases/params_corners.hex", corner_plan);
 
         fork
             forever #(clk_period_ns / 2.0) clk = ~clk;
@@ -1604,7 +1707,7 @@ module kampen_ipu_tb;
         join_none
 
         case (test_name)
-            "workload", "stall", "replay", "windows": watchdog_ns = 3.0e6;
+            "workload", "stall", "replay", "windows", "corners": watchdog_ns = 3.0e6;
             default: watchdog_ns = 1.0e6;
         endcase
         fork
@@ -1628,6 +1731,7 @@ module kampen_ipu_tb;
             "reset_core": test_reset_core();
             "reset_reg": test_reset_reg();
             "reset_both": test_reset_both();
+            "corners": test_corners();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_cycles(10);
