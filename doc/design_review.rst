@@ -82,7 +82,7 @@ First review
      - medium
      - Accumulators saturate on every add, in the RTL and the model, with a
        sticky status bit
-     - saturate; model self-check
+     - saturate, corners (one lane at a time); model self-check
    * - A core reset in mid-factor ends the packet without ``m_axis_tlast``
      - medium
      - The receiver is reset with ``rst_n``; ``CORE_RESET`` lets the solver
