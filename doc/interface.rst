@@ -138,7 +138,9 @@ Bit  Name                   Access  Meaning
 accepted reintegration command was taken to the cycle in which the last word of
 its factor was written to the factor buffer. ``SAMPLE_CYCLES`` holds the
 longest sample of the last finished window, in cycles from the start of one
-sample's first pass to the start of the next sample's first pass.
+sample's first pass to the start of the next sample's first pass. It reads 0
+after a one-sample window and saturates at 0xFFFF, which a live window paced
+by slow IMU samples reaches.
 
 Commands
 ~~~~~~~~
@@ -147,7 +149,14 @@ A write to ``COMMAND`` with bit 1 set commits the parameters. A write with bit
 0 set starts a reintegration (Kampen-IPU specification, section
 Reintegration). With both set, the commit happens first, so the reintegration
 uses the new parameters. A start is recorded at once (``REINTEGRATING`` reads 1
-in the next access) and taken at the next sample boundary.
+in the next access) and taken at the next sample boundary. A start that
+arrives while another one waits or runs is rejected and sets ``REJECTED``.
+
+The window is checked when the command is taken, against the samples stored
+at that time. A 256-sample window that ends at the newest sample is therefore
+rejected if a further sample is written before the command is taken, because
+that write replaces the window's first sample. The solver should name the end
+number of a factor that it received, or keep the IMU stream paused.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
