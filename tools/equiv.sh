@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tools/equiv.sh WORK SYNTH_NETLIST STAGES PLACED_NETLIST "RTL FILES" TOP THREADS
+# Usage: tools/equiv.sh WORK SYNTH_NETLIST STAGES PLACED_NETLIST "RTL FILES" TOP THREADS [paired|free]
 set -e
 work=$1
 synth=$(realpath "$2")
@@ -8,6 +8,7 @@ placed=$(realpath "$4")
 rtl=$5
 top=$6
 threads=$7
+pairing=${8:-paired}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 cells=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
@@ -58,11 +59,22 @@ report_json: 'rtl_synth.json'
 log_file: 'rtl_synth.log'
 JOB
 
+# Cloned registers have no partner of their own, so a netlist after cloning is compared with free registers
+# from both resets, as the RTL is.
+if [ "$pairing" = free ]; then
+  registers="mode: replace
+reset: {rst_n: 0, reg_rst_n: 0}
+reset_cycles: 4"
+else
+  registers=""
+fi
+
 cat > "$work/synth_placed.yaml" <<JOB
 input_paths:
   - ['in/synth.v', 'in/ref.v.boxes']
   - ['in/placed.v', 'in/ref.v.boxes']
 $common
+$registers
 report_json: 'synth_placed.json'
 log_file: 'synth_placed.log'
 JOB

@@ -21,10 +21,10 @@ define run_pnr
 $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1
 endef
 
-# equivalence of the placed netlist with the RTL: $(1) work folder, $(2) synthesized netlist, $(3) its
-# stages, $(4) placed netlist
+# equivalence of a layout's netlist with the RTL: $(1) work folder, $(2) synthesized netlist, $(3) its
+# stages, $(4) layout netlist, $(5) paired or free registers
 define run_equiv
-tools/equiv.sh $(1) $(2) $(3) $(4) "$(RTL_FILES)" $(TOP) $(THREADS)
+tools/equiv.sh $(1) $(2) $(3) $(4) "$(RTL_FILES)" $(TOP) $(THREADS) $(5)
 endef
 
 # SIMULATION
