@@ -23,10 +23,14 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_SYNCHRONIZERS := $(SYNTH_DIR)/synchronizers.txt
 export FLOW_VIEWS := $(BUILD)/views
-SRAM_LIB := $(BUILD)/views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_VIEW := RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_LIB := $(BUILD)/views/$(SRAM_VIEW)_slow_1p08V_125C.lib
+SRAM_LIBS := $(SRAM_LIB) $(BUILD)/views/$(SRAM_VIEW)_fast_1p32V_m55C.lib $(BUILD)/views/$(SRAM_VIEW)_typ_1p20V_25C.lib
 export TOP
 
-.PHONY: all ci synth flow checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv early signoff-front clean FORCE
+.PHONY: all ci synth flow layout gds checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv \
+        equiv-final early signoff-front signoff signoff-timing stage-slack stage-slack-bad clone-check clone-check-bad \
+        clock-report clock-report-bad utilization utilization-bad reports reports-bad handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow checks report check-floorplan
@@ -40,11 +44,11 @@ define stamp
 @if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1); fi
 endef
 
-# SRAM VIEW
+# SRAM VIEWS
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the pF, which
 # no wire meets, and repair then fights every read. Synthesis and layout read a copy with 0.064 pF, the
 # largest load of the pin's own tables.
-$(SRAM_LIB): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+$(BUILD)/views/$(SRAM_VIEW)_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM_VIEW)_%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
 	grep -q 'max_capacitance  : "0.064"' $@
@@ -93,8 +97,30 @@ $(eval $(call layout_stage,4_pdn,pdn,$(RESULTS)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_global_place,global_place,$(RESULTS)/4_pdn.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,$(RESULTS)/5_global_place.odb $(SYNTH_DIR)/synchronizers.txt))
 $(eval $(call layout_stage,7_place,place,$(RESULTS)/6_scan_stitch.odb))
+$(eval $(call layout_stage,8_clone,clone,$(RESULTS)/7_place.odb))
+$(eval $(call layout_stage,9_cts,cts,$(RESULTS)/8_clone.odb $(SRAM_LIBS)))
+$(eval $(call layout_stage,10_global_route,global_route,$(RESULTS)/9_cts.odb))
+$(eval $(call layout_stage,11_route,route,$(RESULTS)/10_global_route.odb))
+$(eval $(call layout_stage,12_final,final,$(RESULTS)/11_route.odb))
 
 flow: $(RESULTS)/7_place.odb
+layout: $(RESULTS)/12_final.odb
+
+# GDS
+# The DEF is merged with the kit's drawn standard cells and SRAM.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_VIEW).gds
+LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM_VIEW).lef
+GDS := $(RESULTS)/12_final.gds
+
+$(GDS): $(RESULTS)/12_final.odb flow/gds.py
+	klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map -rd "lefs=$(LAYOUT_LEFS)" \
+	  -rd def_file=$(RESULTS)/12_final.def -rd "gds_files=$(KIT_GDS)" -rd gds_out=$@ -r flow/gds.py > $(LOGS)/gds.log 2>&1 \
+	  || { tail -5 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+gds: $(GDS)
 
 # FLOW CHECKS AND REPORTS
 $(REPORTS)/checks.txt: $(RESULTS)/7_place.odb flow/checks.tcl
@@ -142,7 +168,96 @@ check-floorplan-bad: $(RESULTS)/7_place.odb
 
 # EQUIVALENCE
 equiv: $(RESULTS)/7_place.odb
-	$(call run_equiv,$(BUILD)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/7_place.v)
+	$(call run_equiv,$(BUILD)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/7_place.v,paired)
+
+# The final netlist holds the cloned registers.
+equiv-final: $(RESULTS)/12_final.odb
+	$(call run_equiv,$(BUILD)/equiv_final,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/12_final.v,free)
+
+# ROUTED REPORTS
+# Each report fails on a miss, and each has a bad case that it must fail on.
+$(REPORTS)/routed_endpoints.txt: $(RESULTS)/12_final.odb scripts/routed_timing.tcl
+	env REPORT_STAGE=12_final REPORT_FILE=$@ $(call run_pnr,scripts/routed_timing.tcl,$(LOGS)/routed_timing.log) \
+	  || { tail -5 $(LOGS)/routed_timing.log; exit 1; }
+
+stage-slack: $(REPORTS)/routed_endpoints.txt scripts/stage_slack.tcl
+	tclsh scripts/stage_slack.tcl $(REPORTS)/routed_endpoints.txt $(REPORTS)/stage_slack.txt || { cat $(REPORTS)/stage_slack.txt; exit 1; }
+	@cat $(REPORTS)/stage_slack.txt
+
+# The bad case drops the accumulate stage of lane 1 and makes the round stage of lane 2 fail.
+stage-slack-bad: $(REPORTS)/routed_endpoints.txt scripts/stage_slack.tcl
+	@mkdir -p $(BUILD)/bad
+	grep -v 'g_lane.1.\.u_lane\.accumulator' $(REPORTS)/routed_endpoints.txt | \
+	  sed -E '/g_lane.2.\.u_lane\.rotation_result/s/ ([0-9.]+) \(MET\)$$/ -0.250 (VIOLATED)/' > $(BUILD)/bad/routed_endpoints.txt
+	if tclsh scripts/stage_slack.tcl $(BUILD)/bad/routed_endpoints.txt $(BUILD)/bad/stage_slack.txt; then \
+	  echo "the stage report passed a bad case"; exit 1; fi
+	@grep FAIL $(BUILD)/bad/stage_slack.txt
+
+clone-check: $(RESULTS)/12_final.odb scripts/clone_check.tcl
+	tclsh scripts/clone_check.tcl $(RESULTS)/12_final.v $(REPORTS)/clone_check.txt || { cat $(REPORTS)/clone_check.txt; exit 1; }
+	@tail -2 $(REPORTS)/clone_check.txt
+
+# The placed netlist, from before cloning, must fail.
+clone-check-bad: $(RESULTS)/7_place.odb scripts/clone_check.tcl
+	@mkdir -p $(BUILD)/bad
+	if tclsh scripts/clone_check.tcl $(RESULTS)/7_place.v $(BUILD)/bad/clone_check.txt; then \
+	  echo "the clone check passed a netlist before cloning"; exit 1; fi
+	@tail -2 $(BUILD)/bad/clone_check.txt
+
+clock-report: $(RESULTS)/12_final.odb scripts/clock_report.tcl $(SRAM_LIBS)
+	env REPORT_STAGE=12_final REPORT_PARASITICS=extract REPORT_FILE=$(REPORTS)/clock_report.txt \
+	  $(call run_pnr,scripts/clock_report.tcl,$(LOGS)/clock_report.log) || { cat $(REPORTS)/clock_report.txt; exit 1; }
+	@cat $(REPORTS)/clock_report.txt
+
+# The database before the tree must fail.
+clock-report-bad: $(RESULTS)/8_clone.odb scripts/clock_report.tcl $(SRAM_LIBS)
+	@mkdir -p $(BUILD)/bad
+	if env REPORT_STAGE=8_clone REPORT_PARASITICS=estimate REPORT_FILE=$(BUILD)/bad/clock_report.txt \
+	  $(call run_pnr,scripts/clock_report.tcl,$(LOGS)/clock_report_bad.log); then \
+	  echo "the clock report passed a database without a tree"; exit 1; fi
+	@grep -c FAIL $(BUILD)/bad/clock_report.txt | xargs echo "failures found on the bad case:"
+
+utilization: $(RESULTS)/12_final.odb scripts/utilization.tcl
+	tclsh scripts/utilization.tcl $(RESULTS)/12_final.def $(REPORTS)/utilization.txt $(LAYOUT_LEFS) \
+	  || { cat $(REPORTS)/utilization.txt; exit 1; }
+	@cat $(REPORTS)/utilization.txt
+
+# The bad case shrinks the die by a third, which packs the core past its limit.
+utilization-bad: $(RESULTS)/12_final.odb scripts/utilization.tcl
+	@mkdir -p $(BUILD)/bad
+	awk '/^DIEAREA/ { $$7 = int($$7 * 2 / 3); $$8 = int($$8 * 2 / 3) } /^ROW / && $$5 > 900000 { next } { print }' \
+	  $(RESULTS)/12_final.def > $(BUILD)/bad/12_final.def
+	if tclsh scripts/utilization.tcl $(BUILD)/bad/12_final.def $(BUILD)/bad/utilization.txt $(LAYOUT_LEFS); then \
+	  echo "the utilization report passed a bad case"; exit 1; fi
+	@grep FAIL $(BUILD)/bad/utilization.txt
+
+reports: stage-slack clone-check clock-report utilization
+reports-bad: stage-slack-bad clone-check-bad clock-report-bad utilization-bad
+
+# HAND-OFF VIEWS
+# Each corner's timing view and SPEF come from a session of their own, with an SDC that sets no driving cell,
+# so the view's arcs hold the block alone.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SDC := $(HANDOFF)/sdc/func.sdc
+HANDOFF_CORNERS := slow typ fast
+
+$(HANDOFF_SDC): $(FUNC_SDC) constraints/kampen_ipu.sdc constraints/crossings.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	cp $(FUNC_SDC) constraints/crossings.sdc constraints/shift.sdc $(@D)/
+	grep -v set_driving_cell constraints/kampen_ipu.sdc > $(@D)/kampen_ipu.sdc
+
+$(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/12_final.odb $(HANDOFF_SDC) flow/handoff.tcl $(SRAM_LIBS)
+	env HANDOFF_CORNER=$* HANDOFF=$(HANDOFF) FLOW_SDC=$(HANDOFF_SDC) \
+	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log) || { tail -5 $(LOGS)/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/$(TOP).gds: $(GDS)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(RESULTS)/12_final.odb
+	cp $(RESULTS)/12_final.v $@
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v
+	@ls $(HANDOFF) $(HANDOFF)/sdc
 
 # SIGN-OFF
 early: $(RESULTS)/7_place.odb
@@ -151,16 +266,98 @@ early: $(RESULTS)/7_place.odb
 signoff-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/front
 
+# From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's reports.
+signoff: clean
+	$(MAKE) layout gds handoff picture
+	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff
+	$(MAKE) reports reports-bad equiv-final
+
+signoff-timing: $(RESULTS)/12_final.odb
+	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --only slack,electrical --out $(BUILD)/signoff-timing
+
 ci: signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad equiv early
 
-# PICTURE
+# PICTURES
 $(REPORTS)/placement.png: $(RESULTS)/7_place.odb scripts/picture.tcl
 	env PICTURE_DEF=$(RESULTS)/7_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
-picture: $(REPORTS)/placement.png
+$(REPORTS)/layout.png: $(RESULTS)/12_final.odb scripts/picture.tcl
+	env PICTURE_DEF=$(RESULTS)/12_final.def PICTURE_PNG=$@ PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+picture: $(REPORTS)/placement.png $(REPORTS)/layout.png
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/views $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/bad $(BUILD)/equiv
+	rm -rf $(BUILD)/synth $(BUILD)/views $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/bad $(BUILD)/equiv \
+	  $(BUILD)/equiv_final $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/signoff-timing
 
 FORCE:
+
+# VERIFICATION
+# Checks of our own beside the sign-off: the four-state run on the RTL, the scan shift through the placed
+# netlist, and a bad input that each must reject. CI also runs the mutants and coverage.
+VERIF := build/verif
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MODELS := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
+SCAN_NETLIST ?= $(RESULTS)/7_place.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+
+.PHONY: cases xprop xprop-bad scan-flush scan-flush-bad signoff-mutants signoff-coverage
+
+ci: signoff-mutants signoff-coverage xprop xprop-bad scan-flush scan-flush-bad
+
+signoff-mutants:
+	signoff run $(CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+signoff-coverage:
+	signoff run $(CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
+
+cases:
+	python3 model/make_cases.py
+	cd model && python3 -m unittest -q
+
+# four-state run: $(1) folder, $(2) RTL files
+define xprop_run
+mkdir -p $(1) && printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(2) tests/xprop/kampen_ipu_xprop_tb.sv > $(1)/files.f && \
+  $(call run_sim,$(1)/files.f,kampen_ipu_xprop_tb,$(1)/xprop.log,) && grep -q "XPROP PASS" $(1)/xprop.log
+endef
+
+xprop:
+	$(call xprop_run,$(VERIF)/xprop,$(RTL_FILES)) || { tail -20 $(VERIF)/xprop/xprop.log; exit 1; }
+	@grep "edges checked" $(VERIF)/xprop/xprop.log
+
+# The bad case is the RTL with the reset of m_axis_tlast taken out.
+xprop-bad:
+	rm -rf $(VERIF)/xprop_bad
+	mkdir -p $(VERIF)/xprop_bad
+	cp -r rtl $(VERIF)/xprop_bad/
+	patch -s -d $(VERIF)/xprop_bad -p1 < tests/xprop/tlast_without_reset.patch
+	if $(call xprop_run,$(VERIF)/xprop_bad,$(addprefix $(VERIF)/xprop_bad/,$(RTL_FILES))); then \
+	  echo "the four-state run passed a flop without its reset"; exit 1; fi
+	grep -m 3 "m_axis_tlast x" $(VERIF)/xprop_bad/xprop.log
+
+# scan shift: $(1) folder, $(2) plusargs with the length of each chain
+define scan_run
+mkdir -p $(1) && printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/kampen_ipu_scan_tb.sv > $(1)/files.f && \
+  $(call run_sim,$(1)/files.f,kampen_ipu_scan_tb,$(1)/scan.log,$(2)) && grep -q "SCAN PASS" $(1)/scan.log
+endef
+
+# chain lengths from the stitch report, with $(1) added to chain 3
+scan_lengths = $(shell awk '/^chain/ {printf "+length%s=%s ", $$2, $$3 + ($$2 == 3 ? $(1) : 0)}' $(SCAN_CHAINS))
+
+# Every scan flop of the netlist must lie in one of the nine chains.
+scan-flush: $(RESULTS)/7_place.odb
+	test "$$(grep -c '^chain' $(SCAN_CHAINS))" = 9
+	test "$$(grep -c '^ *sg13g2_sdfrbpq_' $(SCAN_NETLIST))" = \
+	  "$$(awk '/^chain/ {total += $$3} END {print total}' $(SCAN_CHAINS))"
+	$(call scan_run,$(VERIF)/scan,$(call scan_lengths,0)) || { tail -20 $(VERIF)/scan/scan.log; exit 1; }
+	@grep "^chain" $(VERIF)/scan/scan.log
+
+# The bad case claims one flop more in chain 3.
+scan-flush-bad: $(RESULTS)/7_place.odb
+	if $(call scan_run,$(VERIF)/scan_bad,$(call scan_lengths,1)); then \
+	  echo "the scan shift passed a wrong chain length"; exit 1; fi
+	grep "^chain 3" $(VERIF)/scan_bad/scan.log

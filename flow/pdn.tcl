@@ -11,15 +11,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# TopMetal1 straps are the block's supply pins, fed from the chip's TopMetal2. The rails reach them by stacked
-# vias. Core straps on Metal5 would run parallel to the rails and block those stacks, so Metal5 carries only
-# the SRAM grids.
+# TopMetal1 straps are the block's supply pins, fed from the chip's TopMetal2, and the rails reach them by
+# stacked vias. Metal5 straps on top of the rails blocked those stacks, so each Metal5 strap runs along the
+# middle of a row, clear of both rails, and joins TopMetal1 alone.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+set core_m5_offset [expr {($row_height - $core_m5_width) / 2.0}]
+set core_m5_spacing [expr {$core_m5_rows_apart * $row_height - $core_m5_width}]
+add_pdn_stripe -grid core -layer Metal5 -width $core_m5_width -pitch $core_m5_pitch -offset $core_m5_offset \
+  -spacing $core_m5_spacing -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $core_strap_width -pitch $core_strap_pitch \
   -offset [expr {$core_strap_pitch / 4.0}] -spacing [expr {$core_strap_pitch / 2.0 - $core_strap_width}] \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRIDS
 # VDD! covers only the 38.8 um next to the pin edge and VDDARRAY! the far 73.3 um, so the Metal5 straps are

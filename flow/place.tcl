@@ -5,9 +5,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, which the electrical sign-off asks for.
+buffer_ports
+detailed_placement
+
 # LEGALIZE AND REPAIR
 # The stitched scan nets and scan_en get their buffers here, ahead of setup repair.
-detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
