@@ -918,6 +918,27 @@ AXI4-Stream port are at the top.
   beside the SRAMs.
 * Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
+Outline
+~~~~~~~
+
+The RTL is frozen at commit d7c2454, and the outline with it. The core holds
+the synthesized cells with scan flops (1,029,013 um2) and the six SRAMs
+(425,099 um2) at 53% utilization, in a rectangle 1.6 times as wide as it is
+tall, with margins of 10.08 um at the sides and 11.34 um at top and bottom.
+Rounded up to the site and row grid, that gives:
+
+=============  ========================  ============
+Outline        Width x height            Area
+=============  ========================  ============
+die            2,123.52 x 1,326.78 um    2.817 mm2
+core           2,103.36 x 1,304.10 um    2.743 mm2
+=============  ========================  ============
+
+The starting utilization is 52.9%. Clock tree, repair and cloning bring it to
+56.4% after routing. The plan had estimated 600,000 um2 of cells and a die of
+about 1,760 x 1,100 um; the larger exponential and delta-state units explain
+the difference (section Sizing).
+
 Power grid
 ----------
 

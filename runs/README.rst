@@ -27,3 +27,48 @@ something is beside this file.
      - not run
      - not run
      - 1,029,013
+   * - R1 (`01_sram_clock_reach.rst`)
+     - 8c97abe, work tree
+     - clock tree
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - R2 (`02_global_route_overflow.rst`)
+     - 8c97abe, work tree
+     - global route
+     - see record
+     -
+     -
+     - over capacity at the covariance RAMs, then 0
+     -
+     -
+   * - R3 (`03_first_route.rst`)
+     - 8c97abe, work tree
+     - routed, timing sign-off only
+     - +0.383
+     - 0
+     - +0.038
+     - 0
+     - 0
+     -
+   * - R4 (`04_core_metal5.rst`)
+     - 8c97abe, work tree
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S1 (`05_full_signoff.rst`)
+     - d7c2454
+     - full sign-off
+     - +0.539
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,122,259

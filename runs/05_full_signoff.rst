@@ -1,0 +1,58 @@
+S1: first full sign-off run
+===========================
+
+State: the flow and RTL committed as d7c2454, built in ``build/pd`` with the
+outline computed from the synthesized area (the same 2,123.52 x 1,326.78 um
+that d7c2454 then froze). ``signoff run signoff/kampen_ipu.toml -D
+flow=build/pd`` ran every check in both modes at the three corners.
+
+Result
+------
+
+The verdict is SIGNOFF FAIL on two checks; all others pass::
+
+    FAIL  rtl       2154 of 8399 registers' next states differ from the RTL:
+                    u_factor_writer.busy, u_factor_writer.header_end_sample[0], ...
+                    73 of 1308 macro inputs differ from the RTL: u_cov_ram_0.u_sram/A_DIN[0], ...
+                    note: 486 registers of the RTL have no partner:
+                    u_sequencer.tag_pipe[9], g_lane[1].u_lane.tag_stage_2[1], u_sequencer.hold_pipe[5], ...
+    ERROR record    runs/signoff.csv has no row for kampen_ipu
+
+==========================  ===============================
+Figure                      Value
+==========================  ===============================
+setup slack, func, slow     +0.539 ns
+setup slack, shift, slow    +1.429 ns
+hold slack, fast            +0.074 ns
+clock skew / latency        0.168 ns / 1.61 ns
+IR drop                     0.65% (7.8 mV)
+power, workload, typical    57.8 mW
+router violations, DRC      0, 0
+LVS, antennas               clean
+logic cells                 56,438
+utilization, routed         56.4%
+wire length                 4,410,225 um
+==========================  ===============================
+
+Cause and next step
+-------------------
+
+The ``rtl`` check pairs registers of the final netlist with the RTL by name.
+Synthesis merged 486 registers that hold equal values from reset on (the
+sequencer's tag and hold pipes and the lanes' tag stages), so their loads read
+a partner of another name, and every register downstream reads as different.
+The netlist is not wrong: eqcheck proves the RTL equal to the synthesized
+netlist from both resets, and the sign-off ``equiv`` check proves the final
+netlist equal to the synthesized one. The next run lists the modules whose
+registers were merged under ``[[retimed]]``, so that what they feed rests on
+the random runs, as the sign-off command expects for such netlists. The check
+took 86 minutes to fail, which is most of the run's time.
+
+The ``record`` check needs ``runs/signoff.csv``, which a whole run with
+``--record`` writes. This run was made without it.
+
+The project's own reports (per-stage slack, cloned registers, clock skew and
+utilization) did not run after this sign-off run, because ``make signoff``
+stopped at the failed verdict. They were run separately on the rebuilt layout;
+their results are in the README and in the closing figures of this record's
+commit.
