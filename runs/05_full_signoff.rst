@@ -51,8 +51,25 @@ took 86 minutes to fail, which is most of the run's time.
 The ``record`` check needs ``runs/signoff.csv``, which a whole run with
 ``--record`` writes. This run was made without it.
 
-The project's own reports (per-stage slack, cloned registers, clock skew and
-utilization) did not run after this sign-off run, because ``make signoff``
-stopped at the failed verdict. They were run separately on the rebuilt layout;
-their results are in the README and in the closing figures of this record's
-commit.
+Project reports
+---------------
+
+``make signoff`` stopped at the failed verdict before the project's own
+reports, so they were run with ``make reports`` on a rebuild of d7c2454 with
+the outline frozen (70,101 cells against 70,086 in S1, so the layout is close
+to S1's but not identical). All four pass::
+
+    exponential  tightest    logic    1.521   (widest stage 2.291, read 1.731)
+    lane_0       tightest    logic    2.008   (widest stage 2.542)
+    lane_1       tightest    logic    1.942   (widest stage 2.234)
+    lane_2       tightest    logic    1.978   (widest stage 2.243)
+    STAGE SLACK PASS
+    2933 registers in the lanes and the sequencer, 0 over 24 loads
+    CLONE CHECK PASS
+    clk  slow  registers 8504  skew 0.177 ns; SRAM clock pins 0.606 to 0.639 ns early
+    CLOCK REPORT PASS
+    utilization 0.569
+    UTILIZATION PASS
+
+These slacks come from the project's own routed timing script, which estimates
+parasitics, not from the sign-off extraction.
