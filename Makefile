@@ -267,10 +267,13 @@ signoff-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/front
 
 # From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's reports.
+# The project's reports run whatever the verdict, and the target fails if either failed.
 signoff: clean
 	$(MAKE) layout gds handoff picture
-	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff
-	$(MAKE) reports reports-bad equiv-final
+	status=0; \
+	  signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff || status=1; \
+	  $(MAKE) reports reports-bad equiv-final || status=1; \
+	  exit $$status
 
 signoff-timing: $(RESULTS)/12_final.odb
 	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --only slack,electrical --out $(BUILD)/signoff-timing

@@ -25,8 +25,8 @@ Metal2, Metal3, Metal4, Metal5 cuts    edges over
 0.2, 0.15, 0.05, 0.05                  0, and 0 after repair
 =====================================  ================
 
-The full sign-off run (``04_full_signoff.rst``) used 0.3, 0.2, 0.05, 0.05 and went into detailed routing
+The full sign-off run (``05_full_signoff.rst``) used 0.3, 0.2, 0.05, 0.05 and went into detailed routing
 with one edge over by one track after the repair's incremental route. That breaks our rule of zero overflow
-before detailed routing, although the route came out clean. The next layout (``05_clone_margin.rst``) uses
+before detailed routing, although the route came out clean. The next layout (``06_clone_margin.rst``) uses
 0.2, 0.15, 0.05, 0.05 and has no edge over after repair. Detailed routing still took under half a minute
 with no violation left.

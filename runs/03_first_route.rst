@@ -18,7 +18,7 @@ flops directly. ``buffer_ports`` now runs at the start of the placement stage.
 =====================  ==============  ==================================
 Figure                 first route     full sign-off run (with buffers)
 =====================  ==============  ==================================
-setup slack            +0.383 ns       see ``04_full_signoff.rst``
-hold slack             +0.038 ns       see ``04_full_signoff.rst``
+setup slack            +0.383 ns       see ``05_full_signoff.rst``
+hold slack             +0.038 ns       see ``05_full_signoff.rst``
 ports without buffer   319             0
 =====================  ==============  ==================================

@@ -26,5 +26,5 @@ Strap width, mid-row       channels left
 =========================  =============
 
 We keep 1.2 um, one step below the widest that passed, 26 rows apart with VSS 13 rows above VDD. The grid
-check, the static drop and DRC of the full run are in ``04_full_signoff.rst``. The drop was judged with the
+check, the static drop and DRC of the full run are in ``05_full_signoff.rst``. The drop was judged with the
 chip feeding each TopMetal1 strap only at its two ends.

@@ -1,10 +1,12 @@
 S1: first full sign-off run
 ===========================
 
-State: the flow and RTL committed as d7c2454, built in ``build/pd`` with the
-outline computed from the synthesized area (the same 2,123.52 x 1,326.78 um
-that d7c2454 then froze). ``signoff run signoff/kampen_ipu.toml -D
-flow=build/pd`` ran every check in both modes at the three corners.
+State: the RTL and flow of commit d7c2454 except two settings that d7c2454
+changed after this layout was built (the clone group size and the global-route
+capacity cuts, run ``06_clone_margin.rst``), built in ``build/pd`` with the
+outline computed from the synthesized area (the 2,123.52 x 1,326.78 um that
+d7c2454 then froze). ``signoff run signoff/kampen_ipu.toml -D flow=build/pd``
+ran every check in both modes at the three corners.
 
 Result
 ------
@@ -56,8 +58,8 @@ Project reports
 
 ``make signoff`` stopped at the failed verdict before the project's own
 reports, so they were run with ``make reports`` on a rebuild of d7c2454 with
-the outline frozen (70,101 cells against 70,086 in S1, so the layout is close
-to S1's but not identical). All four pass::
+the outline frozen (70,101 cells against 70,086 in S1). That layout carries the
+two changed settings, so it is the layout of run 06, not S1's. All four pass::
 
     exponential  tightest    logic    1.521   (widest stage 2.291, read 1.731)
     lane_0       tightest    logic    2.008   (widest stage 2.542)

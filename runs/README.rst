@@ -72,3 +72,12 @@ something is beside this file.
      - 0
      - 0
      - 1,122,259
+   * - R5 (`06_clone_margin.rst`)
+     - d7c2454, build ``build/pd2``
+     - routed, reports only
+     - not run
+     -
+     -
+     - 0
+     - 0
+     - 1,136,390
