@@ -266,13 +266,16 @@ early: $(RESULTS)/7_place.odb
 signoff-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/front
 
-# From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's reports.
-# The project's reports run whatever the verdict, and the target fails if either failed.
+# From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's own
+# checks with their bad cases. The own checks run whatever the verdict, and the target fails if either failed.
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
+OWN_CHECKS := reports reports-bad equiv-final scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
+
 signoff: clean
 	$(MAKE) layout gds handoff picture
 	status=0; \
-	  signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff || status=1; \
-	  $(MAKE) reports reports-bad equiv-final || status=1; \
+	  signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=1; \
+	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
 	  exit $$status
 
 signoff-timing: $(RESULTS)/12_final.odb
@@ -307,8 +310,10 @@ SIM_MODELS := $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x48_c2_
               $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 SCAN_NETLIST ?= $(RESULTS)/7_place.v
 SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+SCAN_DIR ?= $(VERIF)/scan
 
-.PHONY: cases xprop xprop-bad scan-flush scan-flush-bad signoff-mutants signoff-coverage
+.PHONY: cases xprop xprop-bad scan-flush scan-flush-bad scan-flush-final scan-flush-final-bad scan-chains-bad \
+        signoff-mutants signoff-coverage
 
 ci: signoff-mutants signoff-coverage xprop xprop-bad scan-flush scan-flush-bad
 
@@ -356,11 +361,32 @@ scan-flush: $(RESULTS)/7_place.odb
 	test "$$(grep -c '^chain' $(SCAN_CHAINS))" = 9
 	test "$$(grep -c '^ *sg13g2_sdfrbpq_' $(SCAN_NETLIST))" = \
 	  "$$(awk '/^chain/ {total += $$3} END {print total}' $(SCAN_CHAINS))"
-	$(call scan_run,$(VERIF)/scan,$(call scan_lengths,0)) || { tail -20 $(VERIF)/scan/scan.log; exit 1; }
-	@grep "^chain" $(VERIF)/scan/scan.log
+	$(call scan_run,$(SCAN_DIR),$(call scan_lengths,0)) || { tail -20 $(SCAN_DIR)/scan.log; exit 1; }
+	@grep "^chain" $(SCAN_DIR)/scan.log
 
 # The bad case claims one flop more in chain 3.
 scan-flush-bad: $(RESULTS)/7_place.odb
-	if $(call scan_run,$(VERIF)/scan_bad,$(call scan_lengths,1)); then \
+	if $(call scan_run,$(SCAN_DIR)_bad,$(call scan_lengths,1)); then \
 	  echo "the scan shift passed a wrong chain length"; exit 1; fi
-	grep "^chain 3" $(VERIF)/scan_bad/scan.log
+	grep "^chain 3" $(SCAN_DIR)_bad/scan.log
+
+# The final netlist's chains hold the cloned copies too: they are traced from the netlist itself.
+$(REPORTS)/scan_chains_final.txt: $(RESULTS)/12_final.odb scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(RESULTS)/12_final.v $@
+	@tail -1 $@
+
+scan-flush-final: $(REPORTS)/scan_chains_final.txt
+	$(MAKE) scan-flush SCAN_NETLIST=$(RESULTS)/12_final.v SCAN_CHAINS=$(REPORTS)/scan_chains_final.txt SCAN_DIR=$(VERIF)/scan_final
+
+scan-flush-final-bad: $(REPORTS)/scan_chains_final.txt
+	$(MAKE) scan-flush-bad SCAN_NETLIST=$(RESULTS)/12_final.v SCAN_CHAINS=$(REPORTS)/scan_chains_final.txt SCAN_DIR=$(VERIF)/scan_final
+
+# The bad case ties the scan input of the last flop of chain 3 low, which cuts the chain before it.
+scan-chains-bad: $(REPORTS)/scan_chains_final.txt
+	@mkdir -p $(BUILD)/bad
+	python3 -c 'import re, sys; t = open(sys.argv[1]).read(); last = open(sys.argv[2]).read().split("\nchain 3 ")[1].split()[2]; \
+	  m = re.search(re.escape(last) + r"\s*\(.*?\);", t, re.S); cell = re.sub(r"\.SCD\([^()]*\)", ".SCD(1'"'"'b0)", m.group(0)); \
+	  open(sys.argv[3], "w").write(t[:m.start()] + cell + t[m.end():])' \
+	  $(RESULTS)/12_final.v $(REPORTS)/scan_chains_final.txt $(BUILD)/bad/12_final.v
+	if python3 scripts/scan_chains.py $(BUILD)/bad/12_final.v $(BUILD)/bad/scan_chains_final.txt; then \
+	  echo "the chain trace passed a cut chain"; exit 1; fi
