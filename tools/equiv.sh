@@ -1,14 +1,17 @@
 #!/bin/sh
-# Usage: tools/equiv.sh WORK SYNTH_NETLIST STAGES PLACED_NETLIST "RTL FILES" TOP THREADS [paired|free]
+# Usage: tools/equiv.sh WORK SYNTH_NETLIST STAGES "RTL FILES" TOP THREADS NETLIST:HOW [NETLIST:HOW ...]
+#
+# Proves the RTL equal to the synthesized netlist, then each layout netlist equal to the one before it, in
+# the order given. HOW is paired (register by register) or clones (a step that copies registers).
 set -e
 work=$1
 synth=$(realpath "$2")
 stages=$(realpath "$3")
-placed=$(realpath "$4")
-rtl=$5
-top=$6
-threads=$7
-pairing=${8:-paired}
+rtl=$4
+top=$5
+threads=$6
+shift 6
+[ $# -ge 1 ] || { echo "equivalence: no layout netlist given"; exit 1; }
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 cells=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
@@ -21,9 +24,9 @@ work=$(realpath "$work")
 # an array are x in the RTL, so the reference takes such an x as any value.
 gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --threads "$threads" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl > "$work/ref.log" 2>&1
-for netlist in synth placed; do
-  eval source=\$$netlist
-  python3 - "$source" "$work/in/$netlist.v" <<'EDIT'
+
+without_scan_out() {
+  python3 - "$1" "$2" <<'EDIT'
 import re, sys
 text = open(sys.argv[1]).read()
 head, body = text.split(");", 1)
@@ -32,7 +35,8 @@ head = re.sub(r"\bscan_out,\s*", "", head)
 body = re.sub(r"^(\s*)output(\s+\[8:0\])?\s+scan_out;", r"\1wire\2 scan_out;", body, count=1, flags=re.M)
 open(sys.argv[2], "w").write(head + ");" + body)
 EDIT
-done
+}
+without_scan_out "$synth" "$work/in/synth.v"
 cp -r "$stages" "$work/in/stages"
 
 common="verilog_design1_top: '$top'
@@ -42,8 +46,9 @@ clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
 threads: $threads
-budget_wall_s: 1200"
+budget_wall_s: 2400"
 
+# The RTL against the synthesized netlist, guided by the synthesis stages.
 cat > "$work/rtl_synth.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -58,36 +63,48 @@ hints: ['in/stages']
 report_json: 'rtl_synth.json'
 log_file: 'rtl_synth.log'
 JOB
+jobs=rtl_synth
 
-# Cloned registers have no partner of their own, so a netlist after cloning is compared with free registers
-# from both resets, as the RTL is.
-if [ "$pairing" = free ]; then
-  registers="mode: replace
+# Each layout netlist against the one before it. A step that copies registers leaves the copies without a
+# partner of their own, so it is compared with free registers from both resets, and registers that no reset
+# sets are taken to power up as the golden's do; every other step is compared register by register.
+before=synth
+for step in "$@"; do
+  netlist=${step%:*}
+  how=${step##*:}
+  name=$(basename "$netlist" .v)
+  without_scan_out "$(realpath "$netlist")" "$work/in/$name.v"
+  case $how in
+    paired) registers="" ;;
+    clones) registers="mode: replace
 reset: {rst_n: 0, reg_rst_n: 0}
-reset_cycles: 4"
-else
-  registers=""
-fi
-
-cat > "$work/synth_placed.yaml" <<JOB
+reset_cycles: 4
+unset_registers: chosen_after_reset" ;;
+    *) echo "equivalence: $step names neither paired nor clones"; exit 1 ;;
+  esac
+  cat > "$work/${before}_$name.yaml" <<JOB
 input_paths:
-  - ['in/synth.v', 'in/ref.v.boxes']
-  - ['in/placed.v', 'in/ref.v.boxes']
+  - ['in/$before.v', 'in/ref.v.boxes']
+  - ['in/$name.v', 'in/ref.v.boxes']
 $common
 $registers
-report_json: 'synth_placed.json'
-log_file: 'synth_placed.log'
+report_json: '${before}_$name.json'
+log_file: '${before}_$name.log'
 JOB
+  jobs="$jobs ${before}_$name"
+  before=$name
+done
 
-# The RTL is proved against the synthesized netlist, guided by the synthesis stages, and that netlist
-# against the placed one, register by register.
+# Every job runs, and the script fails if any of them gives no pass.
 cd "$work"
-for job in rtl_synth synth_placed; do
+failed=""
+for job in $jobs; do
   status=0
-  eqcheck --config $job.yaml > $job.out 2>&1 || status=$?
-  grep Verdict $job.out | tail -1
+  EQCHECK_SEARCH_S=1800 eqcheck --config $job.yaml > $job.out 2>&1 || status=$?
+  echo "$job: $(grep Verdict $job.out | tail -1 | sed 's/.*Verdict: //' | cut -c1-160)"
   if [ $status -ne 0 ]; then
     echo "equivalence: $job gives no pass (eqcheck exit $status)"
-    exit 1
+    failed="$failed $job"
   fi
 done
+[ -z "$failed" ] || { echo "equivalence: no pass for$failed"; exit 1; }

@@ -21,10 +21,11 @@ define run_pnr
 $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1
 endef
 
-# equivalence of a layout's netlist with the RTL: $(1) work folder, $(2) synthesized netlist, $(3) its
-# stages, $(4) layout netlist, $(5) paired or free registers
+# equivalence of the RTL with the synthesized netlist and of each layout netlist with the one before:
+# $(1) work folder, $(2) synthesized netlist, $(3) its stages, $(4) layout netlists as NETLIST:paired or
+# NETLIST:clones, in flow order
 define run_equiv
-tools/equiv.sh $(1) $(2) $(3) $(4) "$(RTL_FILES)" $(TOP) $(THREADS) $(5)
+tools/equiv.sh $(1) $(2) $(3) "$(RTL_FILES)" $(TOP) $(THREADS) $(4)
 endef
 
 # SIMULATION
