@@ -28,7 +28,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM_VIEW)_slow_1p08V_125C.lib
 SRAM_LIBS := $(SRAM_LIB) $(BUILD)/views/$(SRAM_VIEW)_fast_1p32V_m55C.lib $(BUILD)/views/$(SRAM_VIEW)_typ_1p20V_25C.lib
 export TOP
 
-.PHONY: all ci synth flow layout gds checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv \
+.PHONY: all ci synth flow layout gds checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv equiv-bad \
         equiv-final early signoff-front signoff signoff-timing stage-slack stage-slack-bad clone-check clone-check-bad \
         clock-report clock-report-bad utilization utilization-bad reports reports-bad handoff clean FORCE
 .DELETE_ON_ERROR:
@@ -168,11 +168,20 @@ check-floorplan-bad: $(RESULTS)/7_place.odb
 
 # EQUIVALENCE
 equiv: $(RESULTS)/7_place.odb
-	$(call run_equiv,$(BUILD)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/7_place.v,paired)
+	$(call run_equiv,$(BUILD)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/7_place.v:paired)
 
-# The final netlist holds the cloned registers.
+# The bad case turns the first two-input NAND of the placed netlist into a NOR, and the job must fail on it.
+equiv-bad: $(RESULTS)/7_place.odb
+	@mkdir -p $(BUILD)/bad
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(RESULTS)/7_place.v > $(BUILD)/bad/7_place.v
+	! cmp -s $(RESULTS)/7_place.v $(BUILD)/bad/7_place.v
+	if $(call run_equiv,$(BUILD)/equiv_bad,$(NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/bad/7_place.v:paired); then \
+	  echo "the equivalence job passed a netlist with a changed gate"; exit 1; fi
+
+# The clone stage copies registers; the stages before and after it keep every register and its name.
 equiv-final: $(RESULTS)/12_final.odb
-	$(call run_equiv,$(BUILD)/equiv_final,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/12_final.v,free)
+	$(call run_equiv,$(BUILD)/equiv_final,$(NETLIST),$(SYNTH_DIR)/stages,\
+	  $(RESULTS)/7_place.v:paired $(RESULTS)/8_clone.v:clones $(RESULTS)/12_final.v:paired)
 
 # ROUTED REPORTS
 # Each report fails on a miss, and each has a bad case that it must fail on.
@@ -269,7 +278,7 @@ signoff-front:
 # From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's own
 # checks with their bad cases. The own checks run whatever the verdict, and the target fails if either failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
-OWN_CHECKS := reports reports-bad equiv-final scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
+OWN_CHECKS := reports reports-bad equiv-final equiv-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
 
 signoff: clean
 	$(MAKE) layout gds handoff picture
@@ -296,7 +305,7 @@ picture: $(REPORTS)/placement.png $(REPORTS)/layout.png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/bad $(BUILD)/equiv \
-	  $(BUILD)/equiv_final $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/signoff-timing
+	  $(BUILD)/equiv_final $(BUILD)/equiv_bad $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/signoff-timing
 
 FORCE:
 
