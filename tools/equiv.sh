@@ -1,8 +1,8 @@
 #!/bin/sh
-# Usage: tools/equiv.sh WORK SYNTH_NETLIST STAGES "RTL FILES" TOP THREADS NETLIST:HOW [NETLIST:HOW ...]
+# Usage: tools/equiv.sh WORK SYNTH_NETLIST STAGES "RTL FILES" TOP THREADS NETLIST [NETLIST ...]
 #
-# Proves the RTL equal to the synthesized netlist, then each layout netlist equal to the one before it, in
-# the order given. HOW is paired (register by register) or clones (a step that copies registers).
+# Proves the RTL equal to the synthesized netlist, then each layout netlist equal to the one before it,
+# register by register, in the order given.
 set -e
 work=$1
 synth=$(realpath "$2")
@@ -65,29 +65,16 @@ log_file: 'rtl_synth.log'
 JOB
 jobs=rtl_synth
 
-# Each layout netlist against the one before it. A step that copies registers leaves the copies without a
-# partner of their own, so it is compared with free registers from both resets, and registers that no reset
-# sets are taken to power up as the golden's do; every other step is compared register by register.
+# Each layout netlist against the one before it, register by register.
 before=synth
-for step in "$@"; do
-  netlist=${step%:*}
-  how=${step##*:}
+for netlist in "$@"; do
   name=$(basename "$netlist" .v)
   without_scan_out "$(realpath "$netlist")" "$work/in/$name.v"
-  case $how in
-    paired) registers="" ;;
-    clones) registers="mode: replace
-reset: {rst_n: 0, reg_rst_n: 0}
-reset_cycles: 4
-unset_registers: chosen_after_reset" ;;
-    *) echo "equivalence: $step names neither paired nor clones"; exit 1 ;;
-  esac
   cat > "$work/${before}_$name.yaml" <<JOB
 input_paths:
   - ['in/$before.v', 'in/ref.v.boxes']
   - ['in/$name.v', 'in/ref.v.boxes']
 $common
-$registers
 report_json: '${before}_$name.json'
 log_file: '${before}_$name.log'
 JOB
@@ -100,7 +87,7 @@ cd "$work"
 failed=""
 for job in $jobs; do
   status=0
-  EQCHECK_SEARCH_S=1800 eqcheck --config $job.yaml > $job.out 2>&1 || status=$?
+  eqcheck --config $job.yaml > $job.out 2>&1 || status=$?
   echo "$job: $(grep Verdict $job.out | tail -1 | sed 's/.*Verdict: //' | cut -c1-160)"
   if [ $status -ne 0 ]; then
     echo "equivalence: $job gives no pass (eqcheck exit $status)"

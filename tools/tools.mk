@@ -22,8 +22,7 @@ $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1
 endef
 
 # equivalence of the RTL with the synthesized netlist and of each layout netlist with the one before:
-# $(1) work folder, $(2) synthesized netlist, $(3) its stages, $(4) layout netlists as NETLIST:paired or
-# NETLIST:clones, in flow order
+# $(1) work folder, $(2) synthesized netlist, $(3) its stages, $(4) layout netlists in flow order
 define run_equiv
 tools/equiv.sh $(1) $(2) $(3) "$(RTL_FILES)" $(TOP) $(THREADS) $(4)
 endef
