@@ -28,7 +28,7 @@ SRAM_LIB := $(BUILD)/views/$(SRAM_VIEW)_slow_1p08V_125C.lib
 SRAM_LIBS := $(SRAM_LIB) $(BUILD)/views/$(SRAM_VIEW)_fast_1p32V_m55C.lib $(BUILD)/views/$(SRAM_VIEW)_typ_1p20V_25C.lib
 export TOP
 
-.PHONY: all ci synth flow layout gds checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv equiv-bad \
+.PHONY: all ci synth flow layout gds checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv equiv-bad clones-bad \
         equiv-final early signoff-front signoff signoff-timing stage-slack stage-slack-bad clone-check clone-check-bad \
         clock-report clock-report-bad utilization utilization-bad reports reports-bad handoff clean FORCE
 .DELETE_ON_ERROR:
@@ -168,20 +168,34 @@ check-floorplan-bad: $(RESULTS)/7_place.odb
 
 # EQUIVALENCE
 equiv: $(RESULTS)/7_place.odb
-	$(call run_equiv,$(BUILD)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/7_place.v:paired)
+	$(call run_equiv,$(BUILD)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/7_place.v)
 
 # The bad case turns the first two-input NAND of the placed netlist into a NOR, and the job must fail on it.
 equiv-bad: $(RESULTS)/7_place.odb
 	@mkdir -p $(BUILD)/bad
 	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(RESULTS)/7_place.v > $(BUILD)/bad/7_place.v
 	! cmp -s $(RESULTS)/7_place.v $(BUILD)/bad/7_place.v
-	if $(call run_equiv,$(BUILD)/equiv_bad,$(NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/bad/7_place.v:paired); then \
+	if $(call run_equiv,$(BUILD)/equiv_bad,$(NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/bad/7_place.v); then \
 	  echo "the equivalence job passed a netlist with a changed gate"; exit 1; fi
 
-# The clone stage copies registers; the stages before and after it keep every register and its name.
-equiv-final: $(RESULTS)/12_final.odb
-	$(call run_equiv,$(BUILD)/equiv_final,$(NETLIST),$(SYNTH_DIR)/stages,\
-	  $(RESULTS)/7_place.v:paired $(RESULTS)/8_clone.v:clones $(RESULTS)/12_final.v:paired)
+# The cloned copies are checked against their originals and folded back into them, and the netlist so
+# folded is compared with the placed one register by register.
+FOLDED := $(RESULTS)/12_final_folded.v
+
+$(FOLDED): $(RESULTS)/12_final.odb scripts/merge_clones.py
+	python3 scripts/merge_clones.py $(RESULTS)/12_final.v $@ $(REPORTS)/clones_folded.txt
+
+equiv-final: $(FOLDED)
+	$(call run_equiv,$(BUILD)/equiv_final,$(NETLIST),$(SYNTH_DIR)/stages,$(RESULTS)/7_place.v $(FOLDED))
+
+# The bad case ties the D pin of the first copy low, and the check of the copies must fail on it.
+clones-bad: $(RESULTS)/12_final.odb scripts/merge_clones.py
+	@mkdir -p $(BUILD)/bad
+	python3 -c 'import re, sys; t = open(sys.argv[1]).read(); m = re.search(r"_copy0\s*\(.*?\);", t, re.S); \
+	  cell = re.sub(r"\.D\([^()]*\)", ".D(1'"'"'b0)", m.group(0)); open(sys.argv[2], "w").write(t[:m.start()] + cell + t[m.end():])' \
+	  $(RESULTS)/12_final.v $(BUILD)/bad/12_final.v
+	if python3 scripts/merge_clones.py $(BUILD)/bad/12_final.v $(BUILD)/bad/12_final_folded.v $(BUILD)/bad/clones_folded.txt; then \
+	  echo "the check of the copies passed a copy with another D"; exit 1; fi
 
 # ROUTED REPORTS
 # Each report fails on a miss, and each has a bad case that it must fail on.
@@ -278,7 +292,7 @@ signoff-front:
 # From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's own
 # checks with their bad cases. The own checks run whatever the verdict, and the target fails if either failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
-OWN_CHECKS := reports reports-bad equiv-final equiv-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
+OWN_CHECKS := reports reports-bad equiv-final equiv-bad clones-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
 
 signoff: clean
 	$(MAKE) layout gds handoff picture
