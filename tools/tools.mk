@@ -1,5 +1,7 @@
 THREADS ?= 4
 
+TEAM_TOOLS := gatesyn laypnr poppy eqcheck
+
 SYNTH := gatesyn
 PNR := laypnr
 
