@@ -30,7 +30,7 @@ export TOP
 
 .PHONY: all ci synth flow layout gds checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv equiv-bad clones-bad \
         equiv-final early signoff-front signoff signoff-timing stage-slack stage-slack-bad clone-check clone-check-bad \
-        clock-report clock-report-bad utilization utilization-bad reports reports-bad handoff clean FORCE
+        clock-report clock-report-bad utilization utilization-bad reports reports-bad handoff tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow checks report check-floorplan
@@ -304,7 +304,11 @@ signoff: clean
 signoff-timing: $(RESULTS)/12_final.odb
 	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --only slack,electrical --out $(BUILD)/signoff-timing
 
-ci: signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad equiv early
+ci: tools-present signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad equiv early
+
+tools-present:
+	@for tool in $(TEAM_TOOLS) signoff openroad klayout; do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "$$tool is not installed"; exit 1; }; done
 
 # PICTURES
 $(REPORTS)/placement.png: $(RESULTS)/7_place.odb scripts/picture.tcl
