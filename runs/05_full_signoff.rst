@@ -43,12 +43,19 @@ The ``rtl`` check pairs registers of the final netlist with the RTL by name.
 Synthesis merged 486 registers that hold equal values from reset on (the
 sequencer's tag and hold pipes and the lanes' tag stages), so their loads read
 a partner of another name, and every register downstream reads as different.
-The netlist is not wrong: eqcheck proves the RTL equal to the synthesized
+The netlist is not wrong: the equivalence job proves the RTL equal to the synthesized
 netlist from both resets, and the sign-off ``equiv`` check proves the final
 netlist equal to the synthesized one. The next run lists the modules whose
 registers were merged under ``[[retimed]]``, so that what they feed rests on
 the random runs, as the sign-off command expects for such netlists. The check
 took 86 minutes to fail, which is most of the run's time.
+
+Run S2 (``07_clean_signoff.rst``) showed the cause to be narrower than
+written above. Synthesis keeps every register (the netlist holds all 8,399,
+the sequencer's pipes and all three lanes' tag stages among them), but the
+check pairs registers by name, and it found no partner for bits of unpacked
+arrays, which the two sides name differently, nor for the lanes' tag stages,
+which hold equal values. The ``[[retimed]]`` entry stands for that.
 
 The ``record`` check needs ``runs/signoff.csv``, which a whole run with
 ``--record`` writes. This run was made without it.
