@@ -51,9 +51,9 @@ the random runs, as the sign-off command expects for such netlists. The check
 took 86 minutes to fail, which is most of the run's time.
 
 Run S2 (``07_clean_signoff.rst``) showed the cause to be narrower than
-written above. Synthesis keeps every register (the netlist holds all 8,399,
-the sequencer's pipes and all three lanes' tag stages among them), but the
-check pairs registers by name, and it found no partner for bits of unpacked
+written above. Synthesis kept the registers named there (the netlist holds
+the sequencer's pipes and all three lanes' tag stages), but the check pairs
+registers by name, and it found no partner for bits of unpacked
 arrays, which the two sides name differently, nor for the lanes' tag stages,
 which hold equal values. The ``[[retimed]]`` entry stands for that.
 

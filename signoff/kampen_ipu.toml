@@ -36,7 +36,7 @@ reason = "flops are swapped for scan twins after the floorplan and stitched by l
 # different (2,154 registers and 73 SRAM inputs). With this entry the check passes on the committed flow's layout.
 [[retimed]]
 registers = ["u_preintegrator.u_sequencer.*", "u_preintegrator.u_mac_array.*", "u_preintegrator.u_delta_state.*"]
-reason = "synthesis keeps every register, but the check finds no partner by name for unpacked-array bits and for tag stages that are equal in all lanes; the equivalence job (make equiv) proves the RTL equal to the synthesized netlist from both resets, and what these registers feed rests on the random runs"
+reason = "synthesis keeps these registers, but the check finds no partner by name for unpacked-array bits and for tag stages that are equal in all lanes; the equivalence job (make equiv) proves the RTL equal to the synthesized netlist from both resets, and what these registers feed rests on the random runs"
 
 [[timing.macro_pin]]
 name = ["*u_sram/A_DOUT*"]
