@@ -935,7 +935,7 @@ core           2,103.36 x 1,304.10 um    2.743 mm2
 =============  ========================  ============
 
 The starting utilization is 52.9%. Clock tree, repair and cloning bring it to
-56.4% after routing. The plan had estimated 600,000 um2 of cells and a die of
+56.9% after routing (run S3). The plan had estimated 600,000 um2 of cells and a die of
 about 1,760 x 1,100 um; the larger exponential and delta-state units explain
 the difference (section Sizing).
 

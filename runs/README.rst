@@ -4,7 +4,9 @@ Runs
 One row per run of the flow. Slack is at the slow corner (slow_1p08V_125C)
 with 5% OCV and 0.22 ns of setup uncertainty, in ns; hold is at the fast corner.
 Area is the standard-cell area in um2. A record of each run that decided
-something is beside this file.
+something is beside this file. ``signoff.csv`` holds the main figures of run
+S3, written by the sign-off command's ``--record``, and later runs are
+compared with it.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +80,24 @@ something is beside this file.
      - not run
      -
      -
+     - 0
+     - 0
+     - 1,136,390
+   * - S2 (`07_clean_signoff.rst`)
+     - 2820714, clean checkout
+     - GDS, full sign-off
+     - +0.509
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1,136,390
+   * - S3 (`07_clean_signoff.rst`)
+     - fc2a588, clean checkout
+     - GDS, full sign-off
+     - +0.509
+     - 0
+     - +0.062
      - 0
      - 0
      - 1,136,390
