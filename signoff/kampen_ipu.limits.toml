@@ -103,3 +103,20 @@ max = 137000
 figure = "lane_cycles_per_sample"
 value = "bench_sample_cycles * bench_lanes"
 max = 1440
+
+# OUTLINE
+# fixed at RTL freeze: 2,123.52 x 1,326.78 um, 1.6:1, 53% starting utilization
+[[goal]]
+figure = "die_width_um"
+min = 2123.5
+max = 2123.6
+
+[[goal]]
+figure = "die_height_um"
+min = 1326.7
+max = 1326.9
+
+[[goal]]
+figure = "die_area_um2"
+min = 2817000
+max = 2818000
