@@ -11,7 +11,9 @@ set_dont_use $env(DONT_USE_CELLS)
 set_thread_count $env(THREADS)
 
 # DESIGN
-read_rtl -top $env(TOP) {*}$env(RTL_FILES)
+# Bits of unpacked arrays are counted over the whole array (tag_pipe[9]), as the sign-off's RTL reader
+# names them, so that the rtl check pairs every register by name.
+read_rtl -arrays bits -top $env(TOP) {*}$env(RTL_FILES)
 set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
