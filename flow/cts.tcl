@@ -37,13 +37,15 @@ proc arrival {pin_name} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Tree nets that carry clk uninverted, with their driving buffer.
+# Tree nets that carry clk uninverted, with their driving buffer. The taps themselves are left out, since a
+# tap hung on another tap's net can close a loop when both move.
 proc tree_nets {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[string match sram_clock_tap_* [$inst getName]]} continue
     set output [$inst findITerm X]
     if {[$output getNet] eq "NULL"} continue
     lappend found [list [$output getNet] $inst]

@@ -133,7 +133,7 @@ set band_bottom [expr {$cov_1_y + $sram_height + $macro_halo}]
 set band_top [expr {$north_y - $macro_halo - $capture_depth}]
 set guides [list \
   feature_stage_one {*u_feature_pipe*stage_one*} [list $core_llx $band_bottom [expr {$core_llx + $feature_reach}] $band_top] \
-  feature_stage_two {*u_feature_pipe*stage_two*} [list [expr {$core_urx - $feature_reach}] $band_bottom $core_urx $band_top] \
+  feature_stage_two {*u_feature_pipe*feat_out*} [list [expr {$core_urx - $feature_reach}] $band_bottom $core_urx $band_top] \
   sequencer $sequencer_cells [list $cov_x [expr {$band_bottom + $capture_depth}] [expr {$cov_x + $sram_width}] \
                                   [expr {$band_bottom + $capture_depth + $sequencer_depth}]]]
 foreach {name pattern box} $guides {

@@ -55,7 +55,7 @@ module mac_lane
     endfunction
 
     // COEFFICIENT REGISTERS
-    logic signed [23:0] coefficient [0:11];
+    logic [0:11][23:0] coefficient;
 
     always_ff @(posedge gated_clk) begin
         if (load_coefficients) begin
@@ -71,7 +71,7 @@ module mac_lane
     // OPERAND SELECT
     logic signed [23:0] operand;
     logic signed [23:0] factor;
-    logic signed [23:0] hold [0:2];
+    logic [0:2][23:0] hold;
     logic signed [23:0] step_operand;  // o = sat24(y_v + x_v)
 
     always_comb begin

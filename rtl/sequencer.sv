@@ -489,13 +489,13 @@ module sequencer
 
     // Three registers bring the lane controls to the operand stage. The last
     // one drives every lane.
-    logic [3:0] operand_pipe [0:1];
-    logic [3:0] coefficient_pipe [0:1];
-    logic [2:0] hold_pipe [0:1];
-    logic [4:0] tag_pipe [0:1];
-    logic [2:0] capture_velocity_pipe [0:1];
-    logic [2:0] capture_position_pipe [0:1];
-    logic [2:0] capture_high_pipe [0:1];
+    logic [0:1][3:0] operand_pipe;
+    logic [0:1][3:0] coefficient_pipe;
+    logic [0:1][2:0] hold_pipe;
+    logic [0:1][4:0] tag_pipe;
+    logic [0:1][2:0] capture_velocity_pipe;
+    logic [0:1][2:0] capture_position_pipe;
+    logic [0:1][2:0] capture_high_pipe;
     logic [1:0] capture_ram_pipe;
     logic [1:0] capture_zero_pipe;
     logic [1:0] diagonal_capture_pipe;
@@ -936,8 +936,8 @@ module sequencer
     logic [2:0] readout_ram_pipe;
     logic [2:0] readout_high_pipe;
     logic [2:0] readout_zero_pipe;
-    logic [3:0] readout_delta_pipe [0:2];
-    logic [7:0] readout_index_pipe [0:2];
+    logic [0:2][3:0] readout_delta_pipe;
+    logic [0:2][7:0] readout_index_pipe;
     logic signed [23:0] readout_delta;
     logic signed [23:0] readout_entry;
     logic signed [23:0] entry_low;

@@ -30,14 +30,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan twins after the floorplan and stitched by location after global placement"
 
-# The rtl check pairs registers by name. In run S1 it found no partner for 486 registers of the RTL in these
-# three units: bits of unpacked arrays (u_sequencer.tag_pipe[9], which the netlist names tag_pipe[1][4]) and
-# the lanes' tag stages, which hold equal values in all three lanes. Everything that they feed then read as
-# different (2,154 registers and 73 SRAM inputs). With this entry the check passes on the committed flow's layout.
-[[retimed]]
-registers = ["u_preintegrator.u_sequencer.*", "u_preintegrator.u_mac_array.*", "u_preintegrator.u_delta_state.*"]
-reason = "synthesis keeps these registers, but the check finds no partner by name for unpacked-array bits and for tag stages that are equal in all lanes; the equivalence job (make equiv) proves the RTL equal to the synthesized netlist from both resets, and what these registers feed rests on the random runs"
-
 [[timing.macro_pin]]
 name = ["*u_sram/A_DOUT*"]
 reason = "the SRAM view gives A_DOUT a max_capacitance of 6.4e-14 pF, which no wire meets; the pin's own tables reach 0.064 pF"
@@ -48,9 +40,11 @@ from = ["u_register_port.request", "u_register_port.acknowledge", "u_reset_reg.s
 modes = ["func"]
 reason = "the request enters clk through u_request_sync, the acknowledge returns to reg_clk through u_acknowledge_sync, and the reg_clk reset reaches the clk side as data through u_port_reset_sync"
 
+# The held address and data drive the port's outputs straight, so the netlist names their flops after those
+# outputs (access_address, access_write_data).
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.hold_address", "u_register_port.hold_data", "u_register_port.hold_write"]
+from = ["u_register_port.access_address", "u_register_port.access_write_data", "u_register_port.hold_write"]
 modes = ["func"]
 reason = "the held fields are loaded with the request and stay still until its acknowledge; clk reads them only once u_request_sync has passed the request"
 
@@ -91,3 +85,4 @@ sources.VSS = [
   ["TopMetal1", 1849.68, 5.0], ["TopMetal1", 1849.68, 1321.78], ["TopMetal1", 1950.48, 5.0], ["TopMetal1", 1950.48, 1321.78],
   ["TopMetal1", 2051.28, 5.0], ["TopMetal1", 2051.28, 1321.78],
 ]
+
