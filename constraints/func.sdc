@@ -43,3 +43,10 @@ set_output_delay {*}$register_arrival -max 3.65 [get_ports {scan_out[8]}]
 set_output_delay {*}$register_arrival -min 0.0 [get_ports {scan_out[8]}]
 
 source [file join [file dirname [info script]] crossings.sdc]
+
+# ASYNCHRONOUS RESETS
+# Both resets are asserted asynchronously and released through their own synchronizers, so they get a bound
+# instead of a budget, and no hold check. The bound reaches only the synchronizers' flops and their scan
+# bypass multiplexers, which scan_mode holds on the synchronized reset.
+set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -23,3 +23,8 @@ set_output_delay {*}$register_arrival -max 10.0 $register_outputs
 set_output_delay {*}$register_arrival -min 0.0 $register_outputs
 
 source [file join [file dirname [info script]] crossings.sdc]
+
+# RESETS
+# In scan mode the bypass multiplexers hand both resets straight to every flop, and the tester holds them
+# inactive through the shift, so the mode holds them like the scan controls.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
