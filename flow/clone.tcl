@@ -10,11 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # LOADS BEHIND REPEATERS
-# A register's loads are the pins that its output reaches through buffers and inverters, so the repeaters of
-# the placement do not hide a wide fanout. Each load keeps the number of inversions on its way.
+# A register's loads are the pins that its output reaches through buffers, inverters and delay cells, so the
+# repeaters of the placement do not hide a wide fanout. Each load keeps the number of inversions on its way.
 proc is_repeater {inst} {
   set master [$inst getMaster]
-  return [expr {[$master getType] eq "CORE" && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]}]
+  return [expr {[$master getType] eq "CORE" && [regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[1-3]_1)$} [$master getName]]}]
 }
 
 proc repeater_output {inst} {
