@@ -3,8 +3,15 @@ set stage_corners {slow fast}
 set stage_after_tree 1
 source flow/load.tcl
 
+# The timer sees the extracted wires only once their SPEF is read back, at each corner.
 if {$::env(REPORT_PARASITICS) eq "extract"} {
+  set spef $results/${stage_input}_clock.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $stage_corners {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(FLOW_SDC)
 } else {
   estimate_parasitics -placement
 }
