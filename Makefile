@@ -199,8 +199,11 @@ clones-bad: $(RESULTS)/12_final.odb scripts/merge_clones.py
 
 # ROUTED REPORTS
 # Each report fails on a miss, and each has a bad case that it must fail on.
+# The per-stage slack is timed in OpenROAD on the slow-corner SPEF that the sign-off extracted from this
+# layout, so each endpoint's slack equals the sign-off's.
 $(REPORTS)/routed_endpoints.txt: $(RESULTS)/12_final.odb scripts/routed_timing.tcl
-	env REPORT_STAGE=12_final REPORT_FILE=$@ $(call run_pnr,scripts/routed_timing.tcl,$(LOGS)/routed_timing.log) \
+	env REPORT_STAGE=12_final REPORT_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef REPORT_FILE=$@ \
+	  $(SIGNOFF_TIMER) scripts/routed_timing.tcl > $(LOGS)/routed_timing.log 2>&1 \
 	  || { tail -5 $(LOGS)/routed_timing.log; exit 1; }
 
 stage-slack: $(REPORTS)/routed_endpoints.txt scripts/stage_slack.tcl
@@ -254,33 +257,202 @@ utilization-bad: $(RESULTS)/12_final.odb scripts/utilization.tcl
 	  echo "the utilization report passed a bad case"; exit 1; fi
 	@grep FAIL $(BUILD)/bad/utilization.txt
 
+# Power by unit, clock gating and the power at each corner, from the files of a sign-off run on this
+# layout (its power and slack checks at least), whose power figure the unit sum must equal. The corners are
+# computed in openroad, the engine that the sign-off uses, because the router's own power report gave the
+# flip-flops' clock pins about half the sign-off's internal power (48.6 against 59.4 mW at the typical corner).
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(BUILD)/views/$(SRAM_VIEW)_typ_1p20V_25C.lib
+POWER_SCRIPTS := scripts/power_by_unit.py scripts/clock_gating.py scripts/power_corners.tcl
+.PHONY: power-report power-report-bad
+
+power-report: $(RESULTS)/12_final.odb $(POWER_SCRIPTS) $(SRAM_LIBS)
+	python3 scripts/power_by_unit.py $(POWER_SIGNOFF) $(RESULTS)/12_final.v $(REPORTS)/power_by_unit.txt $(POWER_LIBS) \
+	  || { cat $(REPORTS)/power_by_unit.txt; exit 1; }
+	python3 scripts/clock_gating.py $(RESULTS)/12_final.v $(POWER_SIGNOFF)/activity/activity.tcl $(REPORTS)/clock_gating.txt \
+	  $(POWER_LIBS) || { cat $(REPORTS)/clock_gating.txt; exit 1; }
+	env REPORT_STAGE=12_final POWER_SIGNOFF=$(POWER_SIGNOFF) REPORT_FILE=$(REPORTS)/power_corners.txt \
+	  openroad -no_init -threads $(THREADS) -exit scripts/power_corners.tcl > $(LOGS)/power_corners.log 2>&1 \
+	  || { cat $(REPORTS)/power_corners.txt; exit 1; }
+	@cat $(REPORTS)/power_by_unit.txt $(REPORTS)/clock_gating.txt $(REPORTS)/power_corners.txt
+
+# The bad case drops the rows of lane 1 from the instance table and the enable pins from the activity, and
+# has no parasitics.
+POWER_BAD := $(BUILD)/bad/power_signoff
+
+power-report-bad: $(RESULTS)/12_final.odb $(POWER_SCRIPTS) $(SRAM_LIBS)
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/power $(POWER_BAD)/activity
+	cp $(POWER_SIGNOFF)/report.json $(POWER_BAD)/
+	grep -v 'g_lane\[1\]' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	grep -v '\.GATE)' $(POWER_SIGNOFF)/activity/activity.tcl > $(POWER_BAD)/activity/activity.tcl
+	if python3 scripts/power_by_unit.py $(POWER_BAD) $(RESULTS)/12_final.v $(BUILD)/bad/power_by_unit.txt $(POWER_LIBS); then \
+	  echo "the power report passed a table without lane 1"; exit 1; fi
+	grep "differs from the sign-off" $(BUILD)/bad/power_by_unit.txt
+	if python3 scripts/clock_gating.py $(RESULTS)/12_final.v $(POWER_BAD)/activity/activity.tcl $(BUILD)/bad/clock_gating.txt \
+	  $(POWER_LIBS); then echo "the clock gating report passed gates without enable activity"; exit 1; fi
+	grep -m 3 "no activity" $(BUILD)/bad/clock_gating.txt
+	if env REPORT_STAGE=12_final POWER_SIGNOFF=$(POWER_BAD) REPORT_FILE=$(BUILD)/bad/power_corners.txt \
+	  openroad -no_init -threads $(THREADS) -exit scripts/power_corners.tcl > $(LOGS)/power_corners_bad.log 2>&1; then \
+	  echo "the corner power passed without parasitics"; exit 1; fi
+	grep FAIL $(BUILD)/bad/power_corners.txt
+
 reports: stage-slack clone-check clock-report utilization
 reports-bad: stage-slack-bad clone-check-bad clock-report-bad utilization-bad
 
+# EXCEPTIONS AND WORST PATHS
+# The worst paths are timed on the SPEF that the sign-off extracted from the same layout, and in OpenROAD as the
+# sign-off times it, so that their slacks equal its own. The router's timer put port paths up to 0.14 ns and
+# register paths up to 0.05 ns away from the sign-off's on the same SPEF. SIGNOFF_SPEF names the parasitics
+# folder of a sign-off run on this layout.
+TIMING_MODES := func shift
+WORST_PARTS := setup hold shift
+SIGNOFF_SPEF ?= $(BUILD)/signoff/parasitics
+SIGNOFF_TIMER := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: exception-report exception-report-bad worst-paths worst-paths-bad
+
+$(REPORTS)/exceptions.txt: $(RESULTS)/12_final.odb scripts/exception_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(TIMING_MODES))) \
+                           constraints/kampen_ipu.sdc constraints/crossings.sdc
+	for mode in $(TIMING_MODES); do \
+	  env REPORT_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc REPORT_FILE=$(REPORTS)/exceptions_$$mode.txt \
+	    $(call run_pnr,scripts/exception_report.tcl,$(LOGS)/exceptions_$$mode.log) || { tail -5 $(LOGS)/exceptions_$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(TIMING_MODES),$(REPORTS)/exceptions_$(mode).txt) > $@
+
+exception-report: $(REPORTS)/exceptions.txt
+	@grep "^Excepted endpoints" $<
+
+# The bad cases add an exception inside a loop, which the SDC text does not show, and name a missing SDC.
+exception-report-bad: $(RESULTS)/12_final.odb scripts/exception_report.tcl
+	@mkdir -p $(BUILD)/bad/constraints
+	cp constraints/*.sdc $(BUILD)/bad/constraints/
+	echo 'foreach clock {clk reg_clk} { set_false_path -hold -from [get_ports reg_req] -to [get_clocks $$clock] }' \
+	  >> $(BUILD)/bad/constraints/crossings.sdc
+	if env REPORT_MODE=func FLOW_SDC=$(BUILD)/bad/constraints/func.sdc REPORT_FILE=$(BUILD)/bad/exceptions_func.txt \
+	  $(call run_pnr,scripts/exception_report.tcl,$(LOGS)/exceptions_bad.log); then \
+	  echo "the exception report passed an exception that it cannot read"; exit 1; fi
+	grep "cannot read the set_false_path" $(LOGS)/exceptions_bad.log
+	if env REPORT_MODE=func FLOW_SDC=$(BUILD)/bad/constraints/missing.sdc REPORT_FILE=$(BUILD)/bad/exceptions_missing.txt \
+	  $(call run_pnr,scripts/exception_report.tcl,$(LOGS)/exceptions_missing.log); then \
+	  echo "the exception report passed a missing SDC"; exit 1; fi
+	grep "cannot read $(BUILD)/bad/constraints/missing.sdc" $(LOGS)/exceptions_missing.log
+
+$(REPORTS)/worst_paths.txt: $(RESULTS)/12_final.odb $(REPORTS)/routed_endpoints.txt scripts/worst_paths.tcl $(SRAM_LIBS)
+	for part in $(WORST_PARTS); do \
+	  env REPORT_PART=$$part REPORT_SPEF_DIR=$(SIGNOFF_SPEF) REPORT_ENDPOINTS=$(REPORTS)/routed_endpoints.txt \
+	    REPORT_FILE=$(REPORTS)/worst_paths_$$part.txt \
+	    $(SIGNOFF_TIMER) scripts/worst_paths.tcl > $(LOGS)/worst_paths_$$part.log 2>&1 || { tail -5 $(LOGS)/worst_paths_$$part.log; exit 1; }; \
+	done
+	cat $(foreach part,$(WORST_PARTS),$(REPORTS)/worst_paths_$(part).txt) > $@
+
+worst-paths: $(REPORTS)/worst_paths.txt
+	@cat $<
+
+# The bad cases name a folder without parasitics and a SPEF with its first 100 nets taken out.
+worst-paths-bad: $(RESULTS)/12_final.odb scripts/worst_paths.tcl $(SRAM_LIBS)
+	@mkdir -p $(BUILD)/bad/parasitics
+	if env REPORT_PART=hold REPORT_SPEF_DIR=$(BUILD)/bad/no_parasitics REPORT_FILE=$(BUILD)/bad/worst_paths.txt \
+	  $(SIGNOFF_TIMER) scripts/worst_paths.tcl > $(LOGS)/worst_paths_missing.log 2>&1; then \
+	  echo "the worst-path report passed without parasitics"; exit 1; fi
+	grep "no parasitics" $(LOGS)/worst_paths_missing.log
+	awk '/^\*D_NET/ { net++ } net >= 1 && net <= 100 { next } { print }' $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	  > $(BUILD)/bad/parasitics/fast_1p32V_m40C.spef
+	if env REPORT_PART=hold REPORT_SPEF_DIR=$(BUILD)/bad/parasitics REPORT_FILE=$(BUILD)/bad/worst_paths.txt \
+	  $(SIGNOFF_TIMER) scripts/worst_paths.tcl > $(LOGS)/worst_paths_bad.log 2>&1; then \
+	  echo "the worst-path report passed a SPEF with nets missing"; exit 1; fi
+	grep "have no parasitics" $(LOGS)/worst_paths_bad.log
+
 # HAND-OFF VIEWS
 # Each corner's timing view and SPEF come from a session of their own, with an SDC that sets no driving cell,
-# so the view's arcs hold the block alone.
+# so the view's arcs hold the block alone. The SDC of each mode is written back from a session that reads
+# the mode's own constraints on the routed layout, with the port budgets resolved against its clock tree.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SDC := $(HANDOFF)/sdc/func.sdc
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+VIEW_SDC := $(BUILD)/views/handoff/func.sdc
+RUN ?= unnamed
 
-$(HANDOFF_SDC): $(FUNC_SDC) constraints/kampen_ipu.sdc constraints/crossings.sdc constraints/shift.sdc
+.PHONY: check-views check-views-bad
+
+$(VIEW_SDC): $(FUNC_SDC) constraints/kampen_ipu.sdc constraints/crossings.sdc
 	@mkdir -p $(@D)
-	cp $(FUNC_SDC) constraints/crossings.sdc constraints/shift.sdc $(@D)/
+	cp $(FUNC_SDC) constraints/crossings.sdc $(@D)/
 	grep -v set_driving_cell constraints/kampen_ipu.sdc > $(@D)/kampen_ipu.sdc
 
-$(HANDOFF)/$(TOP)_%.lib: $(RESULTS)/12_final.odb $(HANDOFF_SDC) flow/handoff.tcl $(SRAM_LIBS)
-	env HANDOFF_CORNER=$* HANDOFF=$(HANDOFF) FLOW_SDC=$(HANDOFF_SDC) \
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(RESULTS)/12_final.odb $(VIEW_SDC) flow/handoff.tcl $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	env HANDOFF_CORNER=$* HANDOFF=$(HANDOFF) FLOW_SDC=$(VIEW_SDC) \
 	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log) || { tail -5 $(LOGS)/handoff_$*.log; exit 1; }
+	tools/log_check.sh layout $(LOGS)/handoff_$*.log
+
+# The slow corner's session writes the abstract too.
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_slow.lib ;
+
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_slow.lib constraints/%.sdc constraints/kampen_ipu.sdc constraints/crossings.sdc
+	env HANDOFF_CORNER=slow HANDOFF_MODE=$* HANDOFF=$(HANDOFF) FLOW_SDC=constraints/$*.sdc \
+	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log) || { tail -5 $(LOGS)/handoff_$*.log; exit 1; }
+	tools/log_check.sh layout $(LOGS)/handoff_$*.log
 
 $(HANDOFF)/$(TOP).gds: $(GDS)
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/$(TOP).v: $(RESULTS)/12_final.odb
+	@mkdir -p $(@D)
 	cp $(RESULTS)/12_final.v $@
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v
-	@ls $(HANDOFF) $(HANDOFF)/sdc
+$(HANDOFF)/$(TOP)_power.v: $(RESULTS)/12_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/12_final_power.v $@
+
+# The reports are handed over as they stand, passing or not, because the hand-off goes on from the best
+# routed database. A report that was not written, or lacks its verdict, stops the hand-off.
+$(HANDOFF)/stage_slack.txt: $(REPORTS)/routed_endpoints.txt scripts/stage_slack.tcl
+	@mkdir -p $(@D)
+	-tclsh scripts/stage_slack.tcl $< $@
+	grep -E -q "^STAGE SLACK (PASS|FAIL)$$" $@
+
+$(HANDOFF)/clone_check.txt: $(RESULTS)/12_final.odb scripts/clone_check.tcl
+	@mkdir -p $(@D)
+	-tclsh scripts/clone_check.tcl $(RESULTS)/12_final.v $@
+	grep -E -q "^CLONE CHECK (PASS|FAIL)$$" $@
+
+$(HANDOFF)/scan_chains.txt: $(REPORTS)/scan_chains_final.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
+                 $(addprefix $(HANDOFF)/,stage_slack.txt clone_check.txt scan_chains.txt)
+
+# HANDOFF_COMMIT names the commit where the build has no checkout to read it from.
+handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py $(HANDOFF) "$(RUN)" $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(HANDOFF_FILES)
+
+check-views: $(HANDOFF_FILES) scripts/check_views.py
+	python3 scripts/check_views.py $(HANDOFF) $(REPORTS)/view_check.txt > /dev/null || { grep -v ^PASS $(REPORTS)/view_check.txt; exit 1; }
+	@tail -1 $(REPORTS)/view_check.txt
+
+# The bad case moves the supply pins to TopMetal2, swaps two feature bits in the abstract, takes the pin
+# imu_valid out of the slow view, puts 5 ns of setup on m_axis_tready and opens scan_out[3].
+VIEWS_BAD := $(BUILD)/bad/handoff
+
+check-views-bad: $(HANDOFF_FILES) scripts/check_views.py
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	for file in $(HANDOFF_FILES); do ln -s $(abspath $$file) $(VIEWS_BAD)/; done
+	rm $(VIEWS_BAD)/$(TOP).lef $(VIEWS_BAD)/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP).v
+	sed -e '/^  PIN V[DS][DS]$$/,/^  END V[DS][DS]$$/s/LAYER TopMetal1/LAYER TopMetal2/' \
+	  -e 's/feat_in_data\[1\]/feat_in_data[@]/g' -e 's/feat_in_data\[2\]/feat_in_data[1]/g' -e 's/feat_in_data\[@\]/feat_in_data[2]/g' \
+	  $(HANDOFF)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
+	sed -e 's/pin("imu_valid")/pin("imu_valid_spare")/' -e '/pin("m_axis_tready")/,/pin("m_axis_tvalid")/s/ values("-\?[0-9.]*,/ values("5.0,/' \
+	  $(HANDOFF)/$(TOP)_slow.lib > $(VIEWS_BAD)/$(TOP)_slow.lib
+	sed -E 's/\.(X|Q)\(scan_out\[3\]\)/.\1(scan_out_open)/' $(HANDOFF)/$(TOP).v > $(VIEWS_BAD)/$(TOP).v
+	if python3 scripts/check_views.py $(VIEWS_BAD) $(BUILD)/bad/view_check.txt > /dev/null; then \
+	  echo "the view check passed bad views"; exit 1; fi
+	@grep FAIL $(BUILD)/bad/view_check.txt
 
 # SIGN-OFF
 early: $(RESULTS)/7_place.odb
@@ -292,12 +464,17 @@ signoff-front:
 # From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's own
 # checks with their bad cases. The own checks run whatever the verdict, and the target fails if either failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
-OWN_CHECKS := reports reports-bad equiv-final equiv-bad clones-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
+# The reports that time the layout read the sign-off's parasitics, so they and the hand-off follow its run.
+# RELEASE=1 applies the release bars.
+OWN_CHECKS := reports reports-bad power-report power-report-bad exception-report exception-report-bad worst-paths \
+              worst-paths-bad handoff check-views check-views-bad picture-bad equiv-final equiv-bad clones-bad \
+              scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
 
 signoff: clean
-	$(MAKE) layout gds handoff picture
+	$(MAKE) layout gds picture
 	status=0; \
-	  signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=1; \
+	  signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff $(if $(RECORD),--record) \
+	    $(if $(RELEASE),--release) || status=1; \
 	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
 	  exit $$status
 
@@ -315,11 +492,26 @@ $(REPORTS)/placement.png: $(RESULTS)/7_place.odb scripts/picture.tcl
 	env PICTURE_DEF=$(RESULTS)/7_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
-$(REPORTS)/layout.png: $(RESULTS)/12_final.odb scripts/picture.tcl
-	env PICTURE_DEF=$(RESULTS)/12_final.def PICTURE_PNG=$@ PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+$(REPORTS)/layout.png: $(RESULTS)/12_final.odb scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(RESULTS)/12_final.def $@ $(LAYOUT_LEFS) > $(LOGS)/layout_picture.log 2>&1 \
+	  || { cat $(LOGS)/layout_picture.log; exit 1; }
+	@tail -1 $(LOGS)/layout_picture.log
 
 picture: $(REPORTS)/placement.png $(REPORTS)/layout.png
+
+# The bad cases rename the MAC lanes, so that three units match no cell, and leave out the SRAM view, so that
+# the macros have no master.
+.PHONY: picture-bad
+picture-bad: $(RESULTS)/12_final.odb scripts/layout_picture.py
+	@mkdir -p $(BUILD)/bad
+	sed 's/\.g_lane/.g_row/g' $(RESULTS)/12_final.def > $(BUILD)/bad/12_final_lanes.def
+	if python3 scripts/layout_picture.py $(BUILD)/bad/12_final_lanes.def $(BUILD)/bad/layout.png $(LAYOUT_LEFS) \
+	  2> $(BUILD)/bad/layout_picture.log; then echo "the picture passed a DEF without MAC lanes"; exit 1; fi
+	grep "match no cell" $(BUILD)/bad/layout_picture.log
+	if python3 scripts/layout_picture.py $(RESULTS)/12_final.def $(BUILD)/bad/layout.png \
+	  $(filter-out %/$(SRAM_VIEW).lef,$(LAYOUT_LEFS)) 2> $(BUILD)/bad/layout_picture.log; then \
+	  echo "the picture passed a DEF with an unknown master"; exit 1; fi
+	grep "not in the LEFs" $(BUILD)/bad/layout_picture.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/bad $(BUILD)/equiv \

@@ -1,19 +1,36 @@
-set stage_input 12_final
-set stage_corners $::env(HANDOFF_CORNER)
-set stage_after_tree 1
-source flow/load.tcl
-
+source flow/settings.tcl
 set handoff $::env(HANDOFF)
+set top $::env(TOP)
 set corner $::env(HANDOFF_CORNER)
+set spef $handoff/${top}_$corner.spef
 
-# TIMING VIEW AND PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/$::env(TOP)_$corner.spef
-write_timing_model -library_name $::env(TOP)_$corner $handoff/$::env(TOP)_$corner.lib
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib [set ${corner}_libs] { read_liberty $lib }
+read_db $::env(FLOW_RESULTS)/12_final.odb
+source $platform/setRC.tcl
 
-# ABSTRACT AND CONSTRAINTS
-# Written once, from the slow session, with the port budgets resolved against this layout's tree.
-if {$corner eq "slow"} {
-  write_abstract_lef $handoff/$::env(TOP).lef
-  write_sdc $handoff/$::env(TOP)_func.sdc
+# PARASITICS
+# The timer sees the extracted wires only once their SPEF is read back. The SDC is read after that, because its
+# port budgets are resolved against the clock arrivals with wires, as in the sign-off. A mode's session reads
+# the SPEF of its corner's view session.
+if {![info exists ::env(HANDOFF_MODE)]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+if {[info exists ::env(HANDOFF_MODE)]} {
+  # CONSTRAINTS OF ONE MODE
+  # Written back resolved, so the file needs neither the sign-off helper nor this layout's tree to be read.
+  write_sdc $handoff/${top}_$::env(HANDOFF_MODE).sdc
+} else {
+  # TIMING VIEW AND ABSTRACT
+  write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef $handoff/$top.lef
+  }
 }

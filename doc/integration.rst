@@ -1,0 +1,297 @@
+Kampen-IPU integration notes
+============================
+
+Kampen-IPU is delivered as one flat hard block, ``kampen_ipu``, on IHP SG13G2.
+It is 2,123.52 x 1,326.78 um, runs its core clock ``clk`` at 137 MHz and its
+register port clock ``reg_clk`` at 50 MHz, and is fed through the TopMetal1
+straps. The chip owns TopMetal2 over the block. What the block does at its
+ports is specified in the interface specification.
+
+Instancing and views
+--------------------
+
+The block is instanced by its Verilog module ``kampen_ipu``, with the ports
+of the interface specification (section Ports). The LEF macro is ``CLASS BLOCK``
+with its origin at the lower left corner. It must be placed unrotated and
+unmirrored (R0), because the pin plan puts the camera front end to the west,
+the vision engine to the east, the IMU and the register port to the south and
+the solver to the north.
+
+``make handoff`` collects the views into one folder (``build/flow/handoff``)
+and writes ``MANIFEST.tsv`` beside them, with the size and SHA-256 of every
+file, the commit that made them and the run's name (``make handoff RUN=NAME``).
+``make check-views`` reads the folder back and checks it (see Checks of the
+views below).
+
+============================  ==================================================
+File                          Use
+============================  ==================================================
+``kampen_ipu.gds``            chip GDS merge, DRC and LVS
+``kampen_ipu.lef``            chip floorplan, placement and routing (abstract)
+``kampen_ipu_slow.lib``       chip synthesis and setup timing, slow_1p08V_125C
+``kampen_ipu_typ.lib``        timing at typ_1p20V_25C
+``kampen_ipu_fast.lib``       hold timing, fast_1p32V_m40C
+``kampen_ipu.v``              flat timing with the SPEF, gate-level simulation
+``kampen_ipu_power.v``        the same netlist with supply connections, for LVS
+``kampen_ipu_CORNER.spef``    parasitics of the routed block, one file a corner
+``kampen_ipu_func.sdc``       the block's constraints in the functional mode
+``kampen_ipu_shift.sdc``      the block's constraints in scan shift
+``stage_slack.txt``           routed per-stage slack of the exponential pipeline
+                              and every MAC lane, slow corner
+``clone_check.txt``           the registers cloned from placed timing, each with
+                              its copies and the loads of each
+``scan_chains.txt``           the nine scan chains of the final netlist
+============================  ==================================================
+
+Each Liberty view is written in a session of its own corner, from the
+functional constraints without their ``set_driving_cell`` lines, so its arcs
+hold the block alone and the chip's own drivers are timed by the chip. The
+views carry the clock tree's insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` and ``reg_clk``).
+
+The two SDC files are written back by the layout tool from a session that
+reads the mode's own constraints on the routed block after its parasitics.
+We write them rather than copy the project's constraint files, because those
+files source the sign-off tool's SDC procedures and resolve the port budgets
+against this layout's clock tree when they are read. The written files hold
+the result (every ``-reference_pin`` named), so they can be read without those
+procedures or the tree. The reasons for the exceptions that they contain are in the
+specification (section Timing budgets) and in the project's constraint files.
+
+The kit's extraction rules give one RC model, so the three SPEF files hold
+the same nominal parasitics and differ only in rounding. The Liberty views
+were made with them too. The sign-off timed the slow corner with maximum and
+the fast corner with minimum RC, about 11% either side of nominal, so timing
+on these files and views is slightly optimistic for setup at the slow corner
+and for hold at the fast corner.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.08 V, 1.20 V and 1.32 V at
+the three corners. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied to
+it inside the block. The supply pins are the TopMetal1 straps, which run the
+full height of the block and are fed from the chip's TopMetal2.
+
+==========  =========  ==========  =========  ================================
+Net         Straps     Width       Pitch      Strap centres
+==========  =========  ==========  =========  ================================
+``VDD``     21         2.2 um      100.8 um   x = 85.68 + 100.8 k um, k = 0-20
+``VSS``     21         2.2 um      100.8 um   x = 35.28 + 100.8 k um, k = 0-20
+==========  =========  ==========  =========  ================================
+
+The static drop analysis of the sign-off fed every strap at both of its ends,
+at y = 5.0 um and y = 1,321.78 um, and nowhere else. These are the fewest feed
+points that a chip grid on TopMetal2 can give, so the chip must connect every
+strap at least at both ends. More connections along a strap only lower the
+drop. The block's drop limit is 3% per rail. The chip's own grid drop adds to
+the block's, so the chip's budget for its grid must leave room for it.
+
+Power on the workload (the testbench's sustained 256-sample reintegration), at
+the signed-off period, with the same activity at every corner (run S4):
+
+==============  ==========  =========  ===========
+Corner          Supply      Power      Drop, worst
+==============  ==========  =========  ===========
+slow            1.08 V      47.6 mW
+typical         1.20 V      58.1 mW    10.0 mV (0.83%)
+fast            1.32 V      71.0 mW
+==============  ==========  =========  ===========
+
+The sign-off analyzed the drop at the typical corner. The specification
+(section Power grid) derives the grid from these figures.
+
+Pins
+----
+
+Signal pins sit on the die edge on Metal3 (west and east) and Metal2 (south
+and north). The LEF gives every position.
+
+======  =======================================================  ==============================
+Edge    Ports                                                    Placement
+======  =======================================================  ==============================
+west    ``feat_in_data[127:0]``, ``feat_in_valid``               Metal3, 1.26 um pitch
+east    ``feat_out_data[127:0]``, ``feat_out_valid``             Metal3, 1.26 um pitch
+south   ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the IMU  Metal2, between the corner
+        port, the register port, ``scan_en``, ``scan_mode``,     SRAMs (x = 626.6 to
+        ``scan_in[8:0]``                                         1,497.0 um)
+north   the AXI4-Stream port, ``scan_out[8:0]``                  Metal2, between the corner
+                                                                 SRAMs (x = 626.6 to
+                                                                 1,497.0 um)
+======  =======================================================  ==============================
+
+The feature bus keeps the neighbours' bit order. Bit k of ``feat_in_data``
+and bit k of ``feat_out_data`` are placed at the same height, the bits ascend
+from south to north, and the valid sits one pitch above bit 127. The bus is
+centred in the band between the covariance SRAMs and the factor SRAMs, so the
+chip can route it straight across the block's neighbours. The buses on the
+south and north edges are placed by the pin placer and are not in bit order.
+
+Clocks, modes and port budgets
+------------------------------
+
+``reg_clk`` is asynchronous to ``clk``. The block synchronizes every crossing
+between them itself, and every port belongs to one of the two clocks, so the
+chip needs no timing relation between them.
+
+=======  ============================  ==============================  ================
+Mode     ``clk``                       ``reg_clk``                     SDC
+=======  ============================  ==============================  ================
+func     7.30 ns, ``scan_en`` and      20.0 ns                         ``kampen_ipu_func.sdc``
+         ``scan_mode`` held at 0
+shift    40 ns (25 MHz), ``scan_en``   40 ns                           ``kampen_ipu_shift.sdc``
+         and ``scan_mode`` held at 1
+=======  ============================  ==============================  ================
+
+Both modes use 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
+The block was closed against these port budgets in the functional mode:
+
+=============================================  =========  ===========  ============
+Ports                                          Clock      Input max    Output max
+=============================================  =========  ===========  ============
+``imu_valid``, ``imu_data``                    clk        2.9 ns
+``imu_ready``                                  clk                     2.9 ns
+``m_axis_tready``                              clk        3.65 ns
+``m_axis_tdata``, ``m_axis_tvalid``,           clk                     3.65 ns
+``m_axis_tlast``
+``feat_in_valid``, ``feat_in_data``            clk        3.3 ns
+``feat_out_valid``, ``feat_out_data``          clk                     3.3 ns
+``reg_req``, ``reg_we``, ``reg_addr``,         reg_clk    8.0 ns
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                     reg_clk                 8.0 ns
+``scan_in[7:0]``, ``scan_out[7:0]``            clk        3.65 ns      3.65 ns
+``scan_in[8]``, ``scan_out[8]``                reg_clk    3.65 ns      3.65 ns
+=============================================  =========  ===========  ============
+
+Every minimum delay is 0. The budgets count from the mean clock arrival at the
+block's registers, not from the ``clk`` pin. A chip whose flops at the other
+end are clocked level with the block's registers sees the budgets as stated.
+The Liberty views hold the same requirement relative to the clock pin, with
+the insertion delay, so chip timing with the views needs no correction. The
+resets are asynchronous and are bounded at 7.3 ns to their synchronizers in
+the functional mode, with no hold check. In scan shift every port has 10 ns
+in and out of the 40 ns period, and the resets are held inactive (1) by case
+analysis, as the tester must hold them through the shift.
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each must be asserted for at
+least 100 ns, which is five ``reg_clk`` periods. Either can be asserted
+alone or together with the other, in any cycle. ``rst_n`` resets the core and
+the register port, and ``reg_rst_n`` resets only the register port's
+``reg_clk`` front end. The interface specification (section Resets) gives
+the full behaviour, and the ports behave as follows.
+
+======================  ==============================  =================================
+Port                    ``rst_n`` asserted              ``reg_rst_n`` asserted
+======================  ==============================  =================================
+``imu_ready``           low, rises within 4 cycles      unaffected
+                        after release
+``m_axis_tvalid``       low, a factor in flight ends    unaffected
+                        without ``m_axis_tlast``
+``feat_out_valid``      low (see below)                 unaffected
+``reg_ack``             low, the transfer is aborted    low, the transfer is aborted
+``reg_req`` (input)     a request still high when both  the requester must lower it while
+                        resets are released is made     the reset is asserted; one high
+                        exactly once                    at release is a new request
+======================  ==============================  =================================
+
+* The solver's stream receiver must be reset with ``rst_n``, because a core
+  reset cuts a factor without ``m_axis_tlast``. The first stream word after
+  release belongs to a new factor, and ``STATUS.CORE_RESET`` tells the solver
+  that a factor was cut.
+* The feature bus drops what is offered while ``rst_n`` is asserted and in
+  the first three ``clk`` cycles after its release, while the synchronized
+  reset is still active. From the fourth cycle every feature is carried.
+  ``feat_out_data`` is undefined while ``feat_out_valid`` is low.
+* A register write whose request reached the core before a ``reg_rst_n``
+  reset is made exactly once, and a later one is not made. A command write can
+  therefore be lost, and the solver reads ``STATUS`` to find out.
+* The first register request may start in the first ``reg_clk`` cycle after
+  release. It is held until the handshake has left reset on both sides.
+
+Scan
+----
+
+The block has full scan in nine chains, stitched by location. Chains 0 to 7
+are clocked by ``clk`` and chain 8 by ``reg_clk``. No chain mixes clocks.
+
+==========  =========  ==========================  ===========================
+Chain       Clock      Input and output            Content
+==========  =========  ==========================  ===========================
+0 to 7      clk        ``scan_in[k]``,             core logic
+                       ``scan_out[k]``
+8           reg_clk    ``scan_in[8]``,             register port front end
+                       ``scan_out[8]``
+==========  =========  ==========================  ===========================
+
+The cloned registers join the chains after stitching, so the lengths are
+traced from the final netlist and listed in ``scan_chains.txt`` with the first
+and last flop of each chain. In run S3 chains 0 to 7 held 1,040 to 1,140 flops
+each and chain 8 held 79.
+
+* ``scan_en`` selects shift. It has its own buffer tree and also drives the
+  test enable of every clock gate, so the clocks reach every flop during shift.
+* ``scan_mode`` bypasses both reset synchronizers, so the tester drives every
+  reset directly. It must be high for the whole test.
+* Shift is signed off at 25 MHz on both clocks.
+* No capture mode is signed off. Capture at speed, or with ``scan_mode`` high
+  and ``scan_en`` low, is untimed, and the chip's test plan must time it
+  before it relies on it.
+* In functional use both scan controls must be held at 0, and the scan
+  outputs carry no defined value.
+
+SRAMs
+-----
+
+The block holds six ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros, each behind
+the ``sram_256x48`` wrapper, which ties every test input (``A_BIST_*``)
+inactive and ``A_DLY`` to 1. The block therefore gives no memory-test access
+at all: no BIST port, no bypass and no direct access to the arrays. Scan
+captures each SRAM's read data in the registers at its outputs, but the arrays
+themselves and the paths into the macro inputs are not tested through this
+block. This is a limit that the chip's test plan must accept or cover by
+other means.
+
+Checks of the views
+-------------------
+
+``make check-views`` reads the hand-off folder back and fails on any miss, or
+on a file that is missing or can't be parsed. ``make check-views-bad`` runs
+it on a copy with wrong views, and must see it fail. It checks:
+
+* the LEF: the macro's size against the die, every signal pin on its planned
+  edge and on Metal1 to Metal5, the feature bus bit order, obstructions on
+  Metal1 to Metal5, ``VDD`` and ``VSS`` on TopMetal1 only and nothing on
+  TopMetal2;
+* each Liberty view: its corner, a pin for every port of the netlist, setup
+  and hold arcs on every data input and a clock-to-output arc on every output
+  against the port's own clock, and at the slow corner that the worst setup
+  value of the IMU, AXI4-Stream and feature inputs plus its budget and the
+  setup uncertainty fits in the 7.30 ns period;
+* the netlist: the scan ports are there, ``scan_en`` reaches the scan enable of
+  every scan flop, and each ``scan_in`` and ``scan_out`` bit reaches its
+  chain's first and last flop;
+* each SPEF names the block and holds nets, and each SDC has both clocks and
+  its mode's case analysis.
+
+The GDS is not read back there. The scan controls have no arcs in the views,
+because the functional mode holds them constant, so chip timing of scan
+shift must use the netlist, the SPEF and ``kampen_ipu_shift.sdc``.
+
+Open weaknesses
+---------------
+
+* The views are signed off only as far as the run that made them. The
+  manifest names that run and its commit, and its record in ``runs/`` gives
+  the verdict. The README (section Open weaknesses) lists what remains open.
+* The power of run S3 is above the specification's estimate (section Power
+  grid), and the cell count is above its sizing (section Sizing).
+* The SPEF files hold nominal RC at every corner (section Instancing and
+  views).
+* The Liberty views are of the functional mode only. The layout tool leaves
+  path exceptions with ``-through`` or ``-to`` out of them, which can only
+  make them tighter than the block's own timing.
+* The block gives no memory-test access, and no scan capture mode is signed
+  off.
