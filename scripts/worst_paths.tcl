@@ -42,7 +42,11 @@ proc unit_of {name} {
   return [regsub {\.[^.]*$} $instance {}]
 }
 
+source scripts/stage_table.tcl
+
 proc stage_of {name} {
+  set stage [pipeline_stage $name]
+  if {$stage ne ""} { return $stage }
   if {[llength [get_ports -quiet $name]]} { return [regsub {\[\d+\]$} $name {}] }
   set instance [file dirname $name]
   if {[get_property [get_cells $instance] ref_name] eq $::sram_master} {
@@ -160,9 +164,8 @@ if {$part eq "setup" && [info exists ::env(REPORT_ENDPOINTS)]} {
   close $input
   if {![llength $listed]} { error "no endpoints in $::env(REPORT_ENDPOINTS)" }
   puts $output "Per-stage report against the sign-off parasitics, five tightest endpoints\n"
-  puts $output "The per-stage report times the layout in the router, with parasitics that the router extracts itself"
-  puts $output "(extract_parasitics with the platform's rcx_patterns.rules) and port reference registers picked before"
-  puts $output "extraction. The sign-off column is this session, with the sign-off's own SPEF.\n"
+  puts $output "The per-stage report times the layout in OpenROAD on the sign-off's slow-corner SPEF. The sign-off"
+  puts $output "column is this session, on the SPEF of the mode and corner above.\n"
   puts $output [format "  %-84s %10s %10s %8s" endpoint stage_ns signoff_ns diff_ns]
   foreach entry [lrange [lsort -real -index 0 $listed] 0 4] {
     lassign $entry routed endpoint
