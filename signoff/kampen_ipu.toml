@@ -86,3 +86,17 @@ sources.VSS = [
   ["TopMetal1", 2051.28, 5.0], ["TopMetal1", 2051.28, 1321.78],
 ]
 
+# FAULTS
+# The crossings check reads the final DEF, so this copy reruns the committed flow from synthesis.
+[[fault]]
+patch = "tests/faults/request_without_synchronizer.patch"
+build = "make layout"
+fails = "crossings:synchroniser/u_register_port.request"
+
+[[fault]]
+patch = "tests/faults/feature_pipe_one_stage.patch"
+fails = "bench:run/test=feature"
+
+[[fault]]
+patch = "tests/faults/imu_input_budget.patch"
+fails = "sdc:input_delay/func"
