@@ -108,7 +108,7 @@ class Netlist:
         if not self.cells:
             raise ValueError("no cell instances")
 
-    def forward(self, net, depth=20, inverted=False):
+    def forward(self, net, depth=100, inverted=False):
         """Cell pins that a net reaches through repeaters, inverters and assigns, with the polarity there."""
         found = []
         for instance, pin in self.readers.get(net, []):
@@ -122,7 +122,7 @@ class Netlist:
                 found.append((instance, self.cells[instance], pin, inverted))
         return found
 
-    def backward(self, net, depth=20):
+    def backward(self, net, depth=100):
         """The one cell pin that drives a net, behind repeaters and assigns."""
         entries = self.drivers.get(net, [])
         if len(entries) != 1 or not depth:
