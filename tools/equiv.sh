@@ -21,8 +21,9 @@ mkdir -p "$work/in"
 work=$(realpath "$work")
 
 # The scan outputs exist only once the chains are stitched, so every side loses them. Reads past the end of
-# an array are x in the RTL, so the reference takes such an x as any value.
-gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --threads "$threads" \
+# an array are x in the RTL, so the reference takes such an x as any value. The reference names its
+# registers as synthesis does (--names slang), so that the two pair by name.
+gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --names slang --threads "$threads" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $rtl > "$work/ref.log" 2>&1
 
 without_scan_out() {
