@@ -799,37 +799,64 @@ Phase                  ``reg_rst_n`` alone                       ``rst_n`` alone
 Sizing
 ------
 
-The first synthesis of the full design (slow corner, registers kept) counts
-the cells of each unit below, as logic cells and registers without buffers and
-ties. Synthesis optimizes across module borders, so the split is approximate.
+The plan estimated 32,000 cells, about half of them in four lanes. The
+synthesized design is the planned size from here on: 56,193 cells, that is
+47,794 logic cells and 8,399 registers without buffers and ties (59,839 with
+them), with ``NUM_LANES`` at 3. The counts below come from the synthesis of
+the signed-off netlist (slow corner, registers kept, run S4). Synthesis
+optimizes across module borders, so the split is approximate.
 
-=================================  ======  ==========  ========
-Unit                               Logic   Registers   Planned
-=================================  ======  ==========  ========
-SO(3) exponential (3 multipliers)  17,672  1,854       8,000
-delta-state unit                   6,162   1,079       3,000
-MAC lane, each of three            4,662   804         4,000
-MAC array broadcast                409     0
-sequencer and covariance RAM hub   2,600   337         1,200
-preintegrator glue                 1,087   97
-ingress                            951     388         1,500
-register port and file             1,481   840         1,500
-window control                     1,022   586
-factor writer and stream           1,346   544         1,500
-feature pipe                       0       258         300
-reset synchronizers                0       4
-top-level glue                     1,258   0
-total                              47,974  8,399       32,000
-=================================  ======  ==========  ========
+=================================  ========  ======  ==========  =======
+Unit                               Estimate  Logic   Registers   Total
+=================================  ========  ======  ==========  =======
+SO(3) exponential (3 multipliers)  8,000     17,548  1,854       19,402
+delta-state unit                   3,000     6,201   1,079       7,280
+MAC lane, each of three            4,000     4,679   804         5,483
+MAC array broadcast                          417     0           417
+sequencer and covariance RAM hub   1,200     2,561   337         2,898
+preintegrator glue                           1,094   97          1,191
+ingress                            1,500     988     388         1,376
+register port and file             1,500     1,450   840         2,290
+window control                               1,022   586         1,608
+factor writer and stream           1,500     1,230   544         1,774
+feature pipe                       300       0       258         258
+reset synchronizers                          0       4           4
+top-level glue                               1,246   0           1,246
+total                              32,000    47,794  8,399       56,193
+=================================  ========  ======  ==========  =======
 
-The total is 56,373 cells, 60,231 with buffers and ties. The exponential and
-the delta-state unit take most of the excess over the plan: their exact sums
-need wide rounding adders (up to 53 bits) beside every multiplier, and the
-exponential keeps about 1,100 registers of intermediate values for its stage
-table. Each further lane would add about 5,500 cells. Three lanes give the
-count nearest 32,000 within the accepted range of 3 to 5, and three is also
-the count that the schedule uses, one lane for each row of a three-row block,
-so ``NUM_LANES`` is 3.
+The lane logic is the mean of the three lanes (4,670, 4,668 and 4,699). The
+causes of the differences, unit by unit:
+
+* Exponential, 11,400 over. Each of the three two-stage 24 x 24 multipliers
+  takes about 2,700 cells (Booth rows, the reduction tree and a 48-bit
+  adder), so the multipliers alone use the whole estimate. The exact sums
+  then need rounding adders of up to 53 bits beside them, and 1,134 registers
+  hold the stage table's intermediate values.
+* Delta state, 4,300 over. Its time-shared multiplier is a further 2,700
+  cells, and the 57 products of a sample are accumulated exactly and rounded
+  into nine rotation, three velocity and three position entries. 1,079
+  registers hold R, v, p and the coefficient blocks that the lanes load.
+* MAC lane, 1,500 over each. The multiplier is again about 2,700 cells. The
+  saturating 48-bit accumulator, the half-even rounding, the 10-input operand
+  select and 12 coefficient registers of 24 bits (288 of the 804 registers)
+  take the rest. Three lanes in place of four keep the array at 16,449 cells,
+  near the 16,000 of the plan.
+* Sequencer and covariance RAM hub, 1,700 over. The write-back selects and
+  masks in front of the two covariance RAMs (929 cells in their wrappers) were
+  not in the estimate.
+* Register port and file, 800 over. The shadow and pending parameter sets are
+  726 flops.
+* Window control, 1,600 and not estimated. It holds the working parameter
+  copy (336 flops) and the ring buffer's protection compares.
+* Factor writer and stream, 300 over, mostly the five-entry output FIFO.
+* Ingress and the feature pipe are within their estimates. The glue of the
+  top level and of the preintegrator (2,437 cells) was not estimated.
+
+Each further lane would add about 5,500 cells. Three lanes give the count
+nearest 32,000 within the accepted range of 3 to 5, and three is also the
+count that the schedule uses, one lane for each row of a three-row block, so
+``NUM_LANES`` is 3. Nothing was added or removed to approach the estimate.
 
 Memories
 --------
@@ -883,9 +910,15 @@ uncertainty and 5% OCV.
   register.
 * Register port: 8 ns in and out of the 20 ns period, with the port registers
   at the south edge.
-* Crossings between ``clk`` and ``reg_clk`` and the asynchronous reset inputs
-  are bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.3 ns, with
-  ``set_false_path -hold`` on the same paths.
+* Crossings between ``clk`` and ``reg_clk`` are bounded by
+  ``set_max_delay -ignore_clock_latency`` of 7.3 ns, with
+  ``set_false_path -hold`` on the same paths. Only the handshake's registers
+  start such paths: ``request``, the held fields and the ``reg_clk`` reset
+  into ``clk``, and ``acknowledge`` and the read hold register back.
+* In the functional mode the asynchronous reset inputs get the same bound and
+  no hold check. It reaches only the two synchronizers' flops and their scan
+  bypass multiplexers. In scan shift the bypass hands the resets straight to
+  every flop, and the tester holds them inactive, so the mode holds them at 1.
 
 Floorplan
 ---------
@@ -921,7 +954,10 @@ AXI4-Stream port are at the top.
 Outline
 ~~~~~~~
 
-The RTL is frozen at commit d7c2454, and the outline with it. The core holds
+The RTL was frozen at commit d7c2454, and the outline with it. Commit 0b51edc
+later declared eleven register arrays of the lanes and the sequencer as packed
+arrays, so that their bits keep one name through synthesis. Their function is
+unchanged, and so is the outline. The core holds
 the synthesized cells with scan flops (1,029,013 um2) and the six SRAMs
 (425,099 um2) at 53% utilization, in a rectangle 1.6 times as wide as it is
 tall, with margins of 10.08 um at the sides and 11.34 um at top and bottom.
@@ -935,7 +971,7 @@ core           2,103.36 x 1,304.10 um    2.743 mm2
 =============  ========================  ============
 
 The starting utilization is 52.9%. Clock tree, repair and cloning bring it to
-56.9% after routing (run S3). The plan had estimated 600,000 um2 of cells and a die of
+56.2% after routing (run S4). The plan had estimated 600,000 um2 of cells and a die of
 about 1,760 x 1,100 um; the larger exponential and delta-state units explain
 the difference (section Sizing).
 
@@ -947,10 +983,33 @@ straps above. The block's supply pins are the TopMetal1 straps, which the
 chip's TopMetal2 feeds. Every SRAM has its own macro grid of Metal5 straps at a
 pitch of 30 um or less, tied to TopMetal1 and placed by the macro's orientation
 so that they cross the ``VDD!`` band (38.8 um next to the pin edge), the
-``VDDARRAY!`` band (73.3 um at the far side) and ``VSS!``. Static IR drop at the
-workload's power must stay at most 3% on each rail. With an estimated 40 mW at
-the typical corner (about 33 mA), a strap pitch near 100 um leaves ample
-margin; the pitch is confirmed by the first drop analysis.
+``VDDARRAY!`` band (73.3 um at the far side) and ``VSS!``.
+
+The plan sized the grid for an estimated 40 mW. The signed-off layout draws
+more, so the grid is derived here from what was measured on the workload (run
+S4, same activity at every corner):
+
+==========  =======  ========  =======
+Corner      Supply   Power     Current
+==========  =======  ========  =======
+typical     1.20 V   59.3 mW   49.4 mA
+slow        1.08 V   48.6 mW   45.0 mA
+fast        1.32 V   72.5 mW   54.9 mA
+==========  =======  ========  =======
+
+TopMetal1 straps of 2.2 um at a pitch of 100.8 um, 21 a rail, carry the
+current across the block, and Metal5 straps of 1.2 um every 26 rows (98.3 um)
+spread it over the rows. With the chip feeding each TopMetal1 strap only at
+its two ends, the sign-off's static analysis at the typical corner gives a
+worst drop of 10.1 mV (0.84%) at 49.4 mA, so the grid acts as about 0.20 ohm
+from the feed points to the worst row. At the fast corner's 54.9 mA the same
+grid drops about 11.2 mV, 0.85% of 1.32 V, and less in practice, because the
+metal's resistance falls at low temperature. The limit of 3% is 36 mV at
+1.20 V, so the grid carries about 3.5 times the typical current (176 mA)
+before it reaches the limit. We keep the 100.8 um pitch. Half as many
+TopMetal1 straps would roughly double the drop and still pass, but the chip's
+own drop in TopMetal2 adds to the block's, so the 3% is shared between the
+levels, and the chip keeps over 2% of it.
 
 Clock tree, clock gating and scan
 ---------------------------------
@@ -981,7 +1040,8 @@ Mode     Clocks                      Case analysis
 =======  ==========================  =====================================
 func     ``clk`` 7.30 ns,            ``scan_en`` = 0, ``scan_mode`` = 0
          ``reg_clk`` 20.0 ns
-shift    both 40 ns (25 MHz)         ``scan_en`` = 1, ``scan_mode`` = 1
+shift    both 40 ns (25 MHz)         ``scan_en`` = 1, ``scan_mode`` = 1,
+                                     ``rst_n`` = 1, ``reg_rst_n`` = 1
 =======  ==========================  =====================================
 
 Uncertainty is 0.22 ns for setup and 0.05 ns for hold on every clock in every
