@@ -4,8 +4,9 @@ Runs
 One row per run of the flow. Slack is at the slow corner (slow_1p08V_125C)
 with 5% OCV and 0.22 ns of setup uncertainty, in ns; hold is at the fast corner.
 Area is the standard-cell area in um2. A record of each run that decided
-something is beside this file. ``signoff.csv`` holds the main figures of run
-S3, written by the sign-off command's ``--record``, and later runs are
+something is beside this file. ``signoff.csv`` holds the main figures of the
+release layout, written by the sign-off command's ``--record`` in a run of
+its own on that layout (a release run can't record), and later runs are
 compared with it.
 
 .. list-table::
@@ -101,3 +102,39 @@ compared with it.
      - 0
      - 0
      - 1,136,390
+   * - A (`08_closure.rst`)
+     - 9350e13, work tree
+     - GDS, rtl and timing checks
+     - -0.139
+     -
+     - not run
+     - 0
+     - not run
+     -
+   * - W (`08_closure.rst`)
+     - 9350e13 with element naming, work tree
+     - GDS, rtl check only
+     - not run
+     -
+     -
+     - 0
+     - not run
+     -
+   * - P2 (`08_closure.rst`)
+     - 99d047a, work tree
+     - GDS, sign-off without drc, lvs, gatesim, faults
+     - +0.528
+     - 0
+     - +0.077
+     - 0
+     - not run
+     - 1,121,300
+   * - S4 (`08_closure.rst`, `09_release.rst`)
+     - aa68b84, clean checkout, release bars
+     - GDS, full sign-off
+     - +0.117
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 1,117,390
