@@ -52,6 +52,26 @@ only in their time stamps). It took 35 minutes and reported 0 violations in
 its 31 rule categories. The deck was copied at run time outside the
 repository and is not part of ``make signoff``.
 
+Extra DRC rules (run D1)
+------------------------
+
+The release bars leave the kit's extra DRC rules out at this size, so S5 ran
+the main rules only. Run D1 read S5's own GDS and database in the same clone
+with ``signoff run signoff/kampen_ipu.toml -j 4 --only drc`` (its own output
+folder, no release bars), which runs the extra rules as well: 862 KLayout
+rules, 0 markers, and the GDS held to the database (0 shapes missing, 0 cells
+differing), in 3,288 s. The SRAMs are the kit's black boxes and are not
+checked inside. Density was not checked in D1 either: the layout has filler
+cells but no metal fill.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3288 s
+            pass deck: ran 862 KLayout rules
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+            note: density was not checked
+    figures: drc_violations=0
+
 Project checks
 --------------
 

@@ -174,3 +174,12 @@ compared with it.
      - 0
      - 0
      - 1,116,154
+   * - D1 (`11_release.rst`)
+     - 437a7df, S5's GDS
+     - drc with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
