@@ -1011,6 +1011,10 @@ TopMetal1 straps would roughly double the drop and still pass, but the chip's
 own drop in TopMetal2 adds to the block's, so the 3% is shared between the
 levels, and the chip keeps over 2% of it.
 
+Release 1.1 gates the holding registers (section Clock tree, clock gating and
+scan) and is expected to draw 42 to 44 mW at the typical corner, at most
+48 mW. The grid stays as it is, and the drop falls with the current.
+
 Clock tree, clock gating and scan
 ---------------------------------
 
@@ -1022,7 +1026,8 @@ Clock tree, clock gating and scan
 * Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper
   with the test enable tied to ``scan_en``: one for each lane, the exponential
   pipeline, the delta-state unit and the factor writer, and one for each group
-  of configuration registers.
+  of configuration registers. Release 1.1 adds the holding-register gates of
+  the next list.
 * Full scan: flops are swapped for scan flops after the floorplan and stitched
   by location after the first global placement, 8 chains in ``clk`` and 1 in
   ``reg_clk``. No chain mixes clocks and none ends on a synchronizer's first
@@ -1031,6 +1036,71 @@ Clock tree, clock gating and scan
 * Registers in the lanes and the sequencer that drive more than 24 loads after
   placement are cloned. The list of cloned registers with their loads is a
   hand-off report, and equivalence must hold after cloning.
+
+Holding-register gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+A flop that is clocked while it holds its value draws about 5 uW at the
+typical corner, and its share of the leaf tree about 2 uW more (run S5). Most
+registers outside the lanes' pipeline stages load in a small fraction of the
+cycles, so release 1.1 puts each such group behind a gate of its own. The rules
+for every gate:
+
+* The registers keep their load condition, and the gate opens whenever that
+  condition can be true, so the gate only stops clocks that load nothing.
+* The enable comes from registered state, never straight from an input port,
+  and every flop behind it has a known enable after reset. A register that
+  must change during reset or just after its release is not gated.
+* The enable path is timed to the gate's clock pin, about 0.45 ns ahead of
+  the flops at the slow corner, with the margins of every other path.
+* The lanes' pipeline stages, their tag flops, the accumulator and the step
+  operand stay on the lane gate, which is open in 98.9% of the cycles. A stage
+  that stopped with a valid tag would add its product again.
+* Each SRAM's read register loads only in the cycle after a read of that
+  macro, whichever unit asked for it. The macro's output changes only on a
+  read (its read enable is low during a write), so the register holds the
+  same value in every cycle as a register that loads always.
+* The stream's data gate opens for a word in the read pipeline or the FIFO.
+  ``m_axis_tvalid`` and ``m_axis_tlast`` stay on the free clock and
+  ``m_axis_tready`` only on the output register's load enable, so a taken last
+  word always clears ``m_axis_tvalid``.
+
+Duty is the fraction of the workload's cycles in which the enable is high, read
+from the activity of the sign-off's power run on release 1.0 (S5 layout). The
+saving is about 7 uW for each flop in each cycle that the gate stays closed.
+
+===================  ========================  =====  ===================================  =====  ========
+Gate                 Registers                 Flops  Enable                               Duty   Saving
+===================  ========================  =====  ===================================  =====  ========
+lane coefficient     12 coefficient words      288    ``load_coefficients``                0.25%  2.0 mW
+lane hold            three hold words          72     any ``hold_load`` bit                7.5%   0.47 mW
+lane addend          velocity, position addend 48     ``capture_velocity`` or              15%    0.29 mW
+                                                      ``capture_position``
+lane result          three results             72     velocity or rotation round tag,      22%    0.39 mW
+                                                      position accumulate tag
+covariance read (2)  read register of each RAM 96     that RAM's read, one cycle later     43%,   0.46 mW
+                                                                                           20%
+sample read (2)      gyro, accel read          96     ``read_stage_one``                   0.25%  0.67 mW
+bias correction      corrected sample          144    ``read_stage_two``                   0.25%  1.0 mW
+factor read (2)      stream read registers     96     that RAM's read, one cycle later     0.3%   0.67 mW
+stream data          FIFO, ``m_axis_tdata``    293    word in read stage two or FIFO       0.3%   2.0 mW
+feature stage two    second data stage         128    ``stage_one_valid``                  50%    0.45 mW
+reintegration        first sample, length,     73     command taken or reintegration       0%     0.5 mW
+                     window counter                   running
+report               window and sample cycles  64     factor written, window done, first   0.5%   0.45 mW
+                                                      issue, sample begin
+live window          ``live_first``            32     live start or factor packing         2%     0.22 mW
+===================  ========================  =====  ===================================  =====  ========
+
+The lane rows count once for each of the three lanes, which gives 9.5 mW for
+the lanes and about 16 mW in all, so the estimate for release 1.1 is 42 to
+44 mW. The feature pipe's first stage stays on the free clock because its only
+valid is the input port, and the second stage's gate also stops the output
+repeaters from switching while ``feat_out_valid`` is low. The ingress holding
+register loads whenever ``imu_ready`` is high (56% of the cycles), and the
+sequencer's schedule state advances in every cycle of a sample, so neither is
+gated. Larger leaf clusters are no lever, because the sign-off holds clock nets
+to the kit's fanout of 8.
 
 Sign-off modes
 --------------

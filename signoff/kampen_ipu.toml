@@ -100,3 +100,9 @@ fails = "bench:run/test=feature"
 [[fault]]
 patch = "tests/faults/imu_input_budget.patch"
 fails = "sdc:input_delay/func"
+
+# RELEASE 1.1
+# power recovery on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 48
