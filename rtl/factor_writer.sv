@@ -173,15 +173,55 @@ module factor_writer (
     );
 
     // READ REGISTERS
-    // Each RAM holds its last read data until the next read, and the read registers capture in every cycle.
-    always_ff @(posedge clk) begin
-        read_data_0 <= ram_data_0;
-        read_data_1 <= ram_data_1;
+    // Each RAM holds its last read data until the next read, so its read register loads only in the cycle
+    // after a read of that RAM.
+    logic read_done_0;
+    logic read_done_1;
+    logic read_clock_0;
+    logic read_clock_1;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_done_0 <= 1'b0;
+            read_done_1 <= 1'b0;
+        end else begin
+            read_done_0 <= read_ram_0;
+            read_done_1 <= read_ram_1;
+        end
+    end
+
+    clock_gate u_read_gate_0 (
+        .clk       (clk),
+        .enable    (read_done_0),
+        .scan_en   (scan_en),
+        .gated_clk (read_clock_0)
+    );
+
+    clock_gate u_read_gate_1 (
+        .clk       (clk),
+        .enable    (read_done_1),
+        .scan_en   (scan_en),
+        .gated_clk (read_clock_1)
+    );
+
+    always_ff @(posedge read_clock_0) begin
+        if (read_done_0) begin
+            read_data_0 <= ram_data_0;
+        end
+    end
+
+    always_ff @(posedge read_clock_1) begin
+        if (read_done_1) begin
+            read_data_1 <= ram_data_1;
+        end
     end
 
     // ASSERTIONS
     start_into_free_slot : assert property (@(posedge clk) disable iff (!reset_n)
         factor_start |-> slot_free);
+
+    release_of_ready_slot : assert property (@(posedge clk) disable iff (!reset_n)
+        slot_release |-> slot_ready[release_slot]);
 
     words_only_while_busy : assert property (@(posedge clk) disable iff (!reset_n)
         factor_word_valid |-> busy && factor_word_index < 7'd90);

@@ -2,6 +2,7 @@
 module feature_pipe (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         feat_in_valid,
     input  logic [127:0] feat_in_data,
     output logic         feat_out_valid,
@@ -25,9 +26,25 @@ module feature_pipe (
     end
 
     // DATA FLOPS
+    // The first stage loads in every cycle, because its only valid is the input port's. The second loads only
+    // with a valid feature.
+    logic stage_two_clk;
+
+    clock_gate u_stage_two_gate (
+        .clk       (clk),
+        .enable    (stage_one_valid),
+        .scan_en   (scan_en),
+        .gated_clk (stage_two_clk)
+    );
+
     always_ff @(posedge clk) begin
         stage_one_data <= feat_in_data;
-        stage_two_data <= stage_one_data;
+    end
+
+    always_ff @(posedge stage_two_clk) begin
+        if (stage_one_valid) begin
+            stage_two_data <= stage_one_data;
+        end
     end
 
     assign feat_out_valid = stage_two_valid;

@@ -2,6 +2,7 @@
 module imu_ingress (
     input  logic               clk,
     input  logic               reset_n,
+    input  logic               scan_en,
 
     // IMU PORT
     input  logic               imu_valid,
@@ -140,18 +141,52 @@ module imu_ingress (
         {window_first, window_last} <= flags_stage_two;
     end
 
-    // The RAM outputs hold the last read until the next one. The read and correction registers need no enable
-    // and are only looked at in their own pipeline cycle.
-    always_ff @(posedge clk) begin
-        gyro_read <= gyro_ram_data;
-        accel_read <= accel_ram_data;
+    // The RAM outputs hold the last read until the next one, so each read register loads only in the cycle
+    // after its RAM's read, and the correction registers one cycle later.
+    logic gyro_read_clk;
+    logic accel_read_clk;
+    logic correction_clk;
+
+    clock_gate u_gyro_read_gate (
+        .clk       (clk),
+        .enable    (read_stage_one),
+        .scan_en   (scan_en),
+        .gated_clk (gyro_read_clk)
+    );
+
+    clock_gate u_accel_read_gate (
+        .clk       (clk),
+        .enable    (read_stage_one),
+        .scan_en   (scan_en),
+        .gated_clk (accel_read_clk)
+    );
+
+    clock_gate u_correction_gate (
+        .clk       (clk),
+        .enable    (read_stage_two),
+        .scan_en   (scan_en),
+        .gated_clk (correction_clk)
+    );
+
+    always_ff @(posedge gyro_read_clk) begin
+        if (read_stage_one) begin
+            gyro_read <= gyro_ram_data;
+        end
+    end
+
+    always_ff @(posedge accel_read_clk) begin
+        if (read_stage_one) begin
+            accel_read <= accel_ram_data;
+        end
     end
 
     // BIAS CORRECTION
-    always_ff @(posedge clk) begin
-        for (int axis = 0; axis < 3; axis++) begin
-            gyro_corrected[axis] <= corrected(gyro_read[16*axis +: 16], gyro_bias[axis]);
-            accel_corrected[axis] <= corrected(accel_read[16*axis +: 16], accel_bias[axis]);
+    always_ff @(posedge correction_clk) begin
+        if (read_stage_two) begin
+            for (int axis = 0; axis < 3; axis++) begin
+                gyro_corrected[axis] <= corrected(gyro_read[16*axis +: 16], gyro_bias[axis]);
+                accel_corrected[axis] <= corrected(accel_read[16*axis +: 16], accel_bias[axis]);
+            end
         end
     end
 

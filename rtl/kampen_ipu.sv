@@ -184,6 +184,7 @@ module kampen_ipu #(
     imu_ingress u_ingress (
         .clk             (clk),
         .reset_n         (core_reset_n),
+        .scan_en         (scan_en),
         .imu_valid       (imu_valid),
         .imu_data        (imu_data),
         .imu_ready       (imu_ready),
@@ -312,6 +313,7 @@ module kampen_ipu #(
     stream_master u_stream (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
         .slot_ready    (slot_ready),
         .slot_release  (slot_release),
         .stream_read   (stream_read),
@@ -330,6 +332,7 @@ module kampen_ipu #(
     feature_pipe u_feature_pipe (
         .clk            (clk),
         .rst_n          (core_reset_n),
+        .scan_en        (scan_en),
         .feat_in_valid  (feat_in_valid),
         .feat_in_data   (feat_in_data),
         .feat_out_valid (feat_out_valid),

@@ -42,12 +42,49 @@ module mac_lane
     localparam logic signed [23:0] MIN24 = -24'sh800000;
 
     logic gated_clk;
+    logic coefficient_clk;
+    logic hold_clk;
+    logic addend_clk;
+    logic result_clk;
+    logic [4:0] tag_accumulate;
+    logic [4:0] tag_round;
 
+    // CLOCK GATES
+    // The pipeline stages and their tags run on the lane gate in every cycle, because a stage that stops
+    // with a valid tag would add its product again. Only the holding registers get gates of their own.
     clock_gate u_clock_gate (
         .clk       (clk),
         .enable    (enable),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
+    );
+
+    clock_gate u_coefficient_gate (
+        .clk       (clk),
+        .enable    (enable & load_coefficients),
+        .scan_en   (scan_en),
+        .gated_clk (coefficient_clk)
+    );
+
+    clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (enable & (|hold_load)),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+    );
+
+    clock_gate u_addend_gate (
+        .clk       (clk),
+        .enable    (enable & (capture_velocity | capture_position)),
+        .scan_en   (scan_en),
+        .gated_clk (addend_clk)
+    );
+
+    clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (enable & (tag_round[TAG_VELOCITY_END] | tag_round[TAG_ROTATION_END] | tag_accumulate[TAG_POSITION])),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
     );
 
     function automatic logic signed [23:0] negate24(input logic signed [23:0] value);
@@ -57,7 +94,7 @@ module mac_lane
     // COEFFICIENT REGISTERS
     logic [0:11][23:0] coefficient;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge coefficient_clk) begin
         if (load_coefficients) begin
             for (int m = 0; m < 3; m++) begin
                 coefficient[int'(COEFFICIENT_A21) + m] <= a21_row[m];
@@ -105,7 +142,7 @@ module mac_lane
         endcase
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge hold_clk) begin
         for (int m = 0; m < 3; m++) begin
             if (hold_load[m]) begin
                 hold[m] <= operand;
@@ -124,8 +161,6 @@ module mac_lane
     );
 
     logic [4:0] tag_stage_2;
-    logic [4:0] tag_accumulate;
-    logic [4:0] tag_round;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -178,7 +213,7 @@ module mac_lane
         end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge addend_clk) begin
         if (capture_velocity) begin
             velocity_addend <= capture_entry;
         end
@@ -227,7 +262,7 @@ module mac_lane
         end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge result_clk) begin
         if (tag_round[TAG_VELOCITY_END]) begin
             velocity_result <= round_result;
         end

@@ -196,9 +196,48 @@ module preintegrator #(
     );
 
     // read registers at the SRAM outputs
-    always_ff @(posedge clk) begin
-        read_data_0 <= ram_read_data_0;
-        read_data_1 <= ram_read_data_1;
+    // COVARIANCE READ REGISTERS
+    // Each RAM holds its last read data until the next read, so its read register loads only in the cycle
+    // after a read of that RAM.
+    logic read_done_0;
+    logic read_done_1;
+    logic read_clock_0;
+    logic read_clock_1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_done_0 <= 1'b0;
+            read_done_1 <= 1'b0;
+        end else begin
+            read_done_0 <= ram_enable_0 & ~ram_write_0;
+            read_done_1 <= ram_enable_1 & ~ram_write_1;
+        end
+    end
+
+    clock_gate u_read_gate_0 (
+        .clk       (clk),
+        .enable    (read_done_0),
+        .scan_en   (scan_en),
+        .gated_clk (read_clock_0)
+    );
+
+    clock_gate u_read_gate_1 (
+        .clk       (clk),
+        .enable    (read_done_1),
+        .scan_en   (scan_en),
+        .gated_clk (read_clock_1)
+    );
+
+    always_ff @(posedge read_clock_0) begin
+        if (read_done_0) begin
+            read_data_0 <= ram_read_data_0;
+        end
+    end
+
+    always_ff @(posedge read_clock_1) begin
+        if (read_done_1) begin
+            read_data_1 <= ram_read_data_1;
+        end
     end
 
     // MAC ARRAY

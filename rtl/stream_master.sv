@@ -2,6 +2,7 @@
 module stream_master (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
 
     // FACTOR WRITER
     input  logic [3:0]  slot_ready,
@@ -81,7 +82,18 @@ module stream_master (
     assign output_load = ~m_axis_tvalid | m_axis_tready;
     assign fifo_pop = output_load & ~fifo_empty;
 
-    always_ff @(posedge clk) begin
+    // The data gate opens for a word in the read pipeline or in the FIFO. m_axis_tready stays out of its enable,
+    // and the valid and last flops run on the free clock, so a taken word always clears them.
+    logic data_clk;
+
+    clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (stage_two_valid | ~fifo_empty),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
         if (stage_two_valid) begin
             fifo_data[write_pointer] <= stage_two_ram ? read_data_1 : read_data_0;
             fifo_last[write_pointer] <= stage_two_last;
@@ -118,7 +130,7 @@ module stream_master (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         if (fifo_pop) begin
             m_axis_tdata <= fifo_data[read_pointer];
         end

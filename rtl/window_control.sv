@@ -133,13 +133,32 @@ module window_control (
     assign reintegration_rejected = start_refused | (take & ~take_accept);
     assign reintegrating = reint_pending | reint_running;
 
+    // Its own gate loads the reintegration's first sample and length, and runs the window counter, only
+    // while a command is taken or a reintegration runs.
+    logic reintegration_clock;
+
+    clock_gate u_reintegration_gate (
+        .clk       (clk),
+        .enable    (take | reint_running),
+        .scan_en   (scan_en),
+        .gated_clk (reintegration_clock)
+    );
+
+    always_ff @(posedge reintegration_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            reint_first <= '0;
+            reint_count <= '0;
+        end else if (take_accept) begin
+            reint_first <= take_first;
+            reint_count <= reint_length;
+        end
+    end
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             reint_pending <= 1'b0;
             reint_running <= 1'b0;
             reint_packing <= 1'b0;
-            reint_first <= '0;
-            reint_count <= '0;
         end else begin
             if (take) begin
                 reint_pending <= 1'b0;
@@ -149,8 +168,6 @@ module window_control (
 
             if (take_accept) begin
                 reint_running <= 1'b1;
-                reint_first <= take_first;
-                reint_count <= reint_length;
             end else if (factor_written & reint_packing) begin
                 reint_running <= 1'b0;
             end
@@ -170,16 +187,31 @@ module window_control (
     assign discard = (state == WINDOW_RUN) & live_stop & engine_quiet & ~take;
     assign live_close = live_open & ~live_enable & (discard | (state == WINDOW_IDLE) | current_reint);
 
+    logic live_clock;
+
+    clock_gate u_live_gate (
+        .clk       (clk),
+        .enable    ((live_enable & ~live_open) | (state == FACTOR_PACK)),
+        .scan_en   (scan_en),
+        .gated_clk (live_clock)
+    );
+
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             live_open <= 1'b0;
-            live_first <= '0;
         end else if (live_enable & ~live_open) begin
             live_open <= 1'b1;
-            live_first <= sample_count + 32'(sample_write);
         end else if (live_close) begin
             live_open <= 1'b0;
-        end else if ((state == FACTOR_PACK) & factor_done & ~current_reint) begin
+        end
+    end
+
+    always_ff @(posedge live_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            live_first <= '0;
+        end else if (live_enable & ~live_open) begin
+            live_first <= sample_count + 32'(sample_write);
+        end else if (~live_close & (state == FACTOR_PACK) & factor_done & ~current_reint) begin
             live_first <= next_sample + 32'd1;
         end
     end
@@ -289,19 +321,32 @@ module window_control (
     end
 
     // WINDOW_CYCLES
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge reintegration_clock or negedge reset_n) begin
         if (!reset_n) begin
             window_counter <= '0;
+        end else if (take_accept) begin
+            window_counter <= 32'd1;
+        end else if (reint_running) begin
+            window_counter <= window_counter + 32'd1;
+        end
+    end
+
+    // The measured figures change only at a sample's begin, at a window's first issue and end, and when a
+    // reintegrated factor is written.
+    logic report_clock;
+
+    clock_gate u_report_gate (
+        .clk       (clk),
+        .enable    ((factor_written & reint_packing) | window_done | (sample_read & first_pending) | sample_begin),
+        .scan_en   (scan_en),
+        .gated_clk (report_clock)
+    );
+
+    always_ff @(posedge report_clock or negedge reset_n) begin
+        if (!reset_n) begin
             window_cycles <= '0;
-        end else begin
-            if (take_accept) begin
-                window_counter <= 32'd1;
-            end else if (reint_running) begin
-                window_counter <= window_counter + 32'd1;
-            end
-            if (factor_written & reint_packing) begin
-                window_cycles <= window_counter;
-            end
+        end else if (factor_written & reint_packing) begin
+            window_cycles <= window_counter;
         end
     end
 
@@ -309,9 +354,7 @@ module window_control (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             sample_interval <= '0;
-            window_longest <= '0;
             begin_seen <= 1'b0;
-            sample_cycles <= '0;
         end else begin
             if (sample_begin) begin
                 sample_interval <= 16'd1;
@@ -321,12 +364,21 @@ module window_control (
 
             if (sample_read & first_pending) begin
                 begin_seen <= 1'b0;
-                window_longest <= '0;
             end else if (sample_begin) begin
                 begin_seen <= 1'b1;
-                if (begin_seen & (sample_interval > window_longest)) begin
-                    window_longest <= sample_interval;
-                end
+            end
+        end
+    end
+
+    always_ff @(posedge report_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            window_longest <= '0;
+            sample_cycles <= '0;
+        end else begin
+            if (sample_read & first_pending) begin
+                window_longest <= '0;
+            end else if (sample_begin & begin_seen & (sample_interval > window_longest)) begin
+                window_longest <= sample_interval;
             end
 
             if (window_done) begin
