@@ -68,7 +68,16 @@ module imu_ingress (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (imu_ready),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
         if (imu_ready) begin
             hold_data <= imu_data;
         end

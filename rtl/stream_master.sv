@@ -142,6 +142,9 @@ module stream_master (
     fifo_never_overflows : assert property (@(posedge clk) disable iff (!reset_n)
         stage_two_valid |-> fifo_count < 3'(FIFO_DEPTH));
 
+    valid_falls_after_last_word : assert property (@(posedge clk) disable iff (!reset_n)
+        m_axis_tvalid && m_axis_tready && fifo_empty |=> !m_axis_tvalid);
+
     word_held_until_taken : assert property (@(posedge clk) disable iff (!reset_n)
         m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tlast));
 

@@ -133,18 +133,16 @@ module window_control (
     assign reintegration_rejected = start_refused | (take & ~take_accept);
     assign reintegrating = reint_pending | reint_running;
 
-    // Its own gate loads the reintegration's first sample and length, and runs the window counter, only
-    // while a command is taken or a reintegration runs.
-    logic reintegration_clock;
+    logic command_clock;
 
-    clock_gate u_reintegration_gate (
+    clock_gate u_command_gate (
         .clk       (clk),
-        .enable    (take | reint_running),
+        .enable    (take),
         .scan_en   (scan_en),
-        .gated_clk (reintegration_clock)
+        .gated_clk (command_clock)
     );
 
-    always_ff @(posedge reintegration_clock or negedge reset_n) begin
+    always_ff @(posedge command_clock or negedge reset_n) begin
         if (!reset_n) begin
             reint_first <= '0;
             reint_count <= '0;
@@ -321,7 +319,16 @@ module window_control (
     end
 
     // WINDOW_CYCLES
-    always_ff @(posedge reintegration_clock or negedge reset_n) begin
+    logic counter_clock;
+
+    clock_gate u_counter_gate (
+        .clk       (clk),
+        .enable    (take | reint_running),
+        .scan_en   (scan_en),
+        .gated_clk (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock or negedge reset_n) begin
         if (!reset_n) begin
             window_counter <= '0;
         end else if (take_accept) begin

@@ -101,6 +101,10 @@ fails = "bench:run/test=feature"
 patch = "tests/faults/imu_input_budget.patch"
 fails = "sdc:input_delay/func"
 
+[[fault]]
+patch = "tests/faults/stream_valid_behind_gate.patch"
+fails = "bench:run/test=stall"
+
 # RELEASE 1.1
 # power recovery on the workload at the typical corner
 [[goal]]
