@@ -556,15 +556,21 @@ xprop:
 	$(call xprop_run,$(VERIF)/xprop,$(RTL_FILES)) || { tail -20 $(VERIF)/xprop/xprop.log; exit 1; }
 	@grep "edges checked" $(VERIF)/xprop/xprop.log
 
-# The bad case is the RTL with the reset of m_axis_tlast taken out.
+# The bad cases are the RTL with the reset of m_axis_tlast taken out, and with the reset of the factor
+# writer's busy flop taken out, which leaves the writer gate's enable unknown.
 xprop-bad:
-	rm -rf $(VERIF)/xprop_bad
-	mkdir -p $(VERIF)/xprop_bad
+	rm -rf $(VERIF)/xprop_bad $(VERIF)/xprop_bad_gate
+	mkdir -p $(VERIF)/xprop_bad $(VERIF)/xprop_bad_gate
 	cp -r rtl $(VERIF)/xprop_bad/
 	patch -s -d $(VERIF)/xprop_bad -p1 < tests/xprop/tlast_without_reset.patch
 	if $(call xprop_run,$(VERIF)/xprop_bad,$(addprefix $(VERIF)/xprop_bad/,$(RTL_FILES))); then \
 	  echo "the four-state run passed a flop without its reset"; exit 1; fi
 	grep -m 3 "m_axis_tlast x" $(VERIF)/xprop_bad/xprop.log
+	cp -r rtl $(VERIF)/xprop_bad_gate/
+	patch -s -d $(VERIF)/xprop_bad_gate -p1 < tests/xprop/busy_without_reset.patch
+	if $(call xprop_run,$(VERIF)/xprop_bad_gate,$(addprefix $(VERIF)/xprop_bad_gate/,$(RTL_FILES))); then \
+	  echo "the four-state run passed a gate enable without a reset"; exit 1; fi
+	grep -m 3 "clock gate enables" $(VERIF)/xprop_bad_gate/xprop.log
 
 # scan shift: $(1) folder, $(2) plusargs with the length of each chain
 define scan_run

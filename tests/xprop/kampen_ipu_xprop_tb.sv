@@ -73,9 +73,54 @@ module kampen_ipu_xprop_tb;
     int words_taken = 0;
     int imu_taken = 0;
 
+    // Every clock gate's enable, which must be known on every clk edge once reset has acted
+    wire [35:0] gate_enables = {
+        dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_clock_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_coefficient_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_hold_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_addend_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_result_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[1].u_lane.u_clock_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[1].u_lane.u_coefficient_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[1].u_lane.u_hold_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[1].u_lane.u_addend_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[1].u_lane.u_result_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[2].u_lane.u_clock_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[2].u_lane.u_coefficient_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[2].u_lane.u_hold_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[2].u_lane.u_addend_gate.enable,
+        dut.u_preintegrator.u_mac_array.g_lane[2].u_lane.u_result_gate.enable,
+        dut.u_preintegrator.u_exponential.u_clock_gate.enable,
+        dut.u_preintegrator.u_delta_state.u_clock_gate.enable,
+        dut.u_preintegrator.u_read_gate_0.enable,
+        dut.u_preintegrator.u_read_gate_1.enable,
+        dut.u_factor_writer.u_writer_gate.enable,
+        dut.u_factor_writer.u_read_gate_0.enable,
+        dut.u_factor_writer.u_read_gate_1.enable,
+        dut.u_feature_pipe.u_stage_two_gate.enable,
+        dut.u_ingress.u_hold_gate.enable,
+        dut.u_ingress.u_gyro_read_gate.enable,
+        dut.u_ingress.u_accel_read_gate.enable,
+        dut.u_ingress.u_correction_gate.enable,
+        dut.u_register_file.u_shadow_gate.enable,
+        dut.u_register_file.u_pending_gate.enable,
+        dut.u_register_file.u_control_gate.enable,
+        dut.u_stream.u_data_gate.enable,
+        dut.u_window_control.u_command_gate.enable,
+        dut.u_window_control.u_live_gate.enable,
+        dut.u_window_control.u_working_gate.enable,
+        dut.u_window_control.u_counter_gate.enable,
+        dut.u_window_control.u_report_gate.enable
+    };
+
     always @(posedge clk) begin
         if (armed) begin
             clk_edges++;
+            if ($isunknown(gate_enables)) begin
+                unknown_edges++;
+                if (unknown_edges <= 10)
+                    $error("clk edge at %0.1f ns: clock gate enables %b", $realtime, gate_enables);
+            end
             if ($isunknown({imu_ready, m_axis_tvalid, m_axis_tlast, feat_out_valid})) begin
                 unknown_edges++;
                 if (unknown_edges <= 10)
@@ -206,7 +251,7 @@ module kampen_ipu_xprop_tb;
         $display("%0d clk and %0d reg_clk edges checked, %0d samples and %0d stream words taken", clk_edges,
                  reg_clk_edges, imu_taken, words_taken);
         if (unknown_edges != 0 || words_taken == 0 || imu_taken == 0)
-            $error("XPROP FAIL: %0d edges with an unknown control output", unknown_edges);
+            $error("XPROP FAIL: %0d edges with an unknown control output or gate enable", unknown_edges);
         else
             $display("XPROP PASS");
         $finish;
