@@ -142,3 +142,118 @@ Second review
      - The protection check is made on the sample RAM write; the accepted
        sample waits in the holding register
      - workload
+
+Release 1.1 power plan
+----------------------
+
+The plan's section on release 1.1 was reviewed once against the statement of
+work, and findings 14 to 18 were corrected in the plan before design work. The
+detailed gating plan in the specification (section Clock tree, clock gating
+and scan) was then reviewed once more, by a reviewer who received only the
+statement of work, the plan and that section. Its findings are 19 to 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 35 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The levers as first listed reach 48.5 to 50 mW at best
+     - high
+     - The lanes' holding registers (coefficients, hold, addend and result)
+       are gated on their own load strobes
+     - power of each lever in the release run record, from the sign-off's
+       power check on a build of each step
+   * - 15
+     - A stream gate that closes with its own activity takes the last word
+       twice and releases a slot twice
+     - high
+     - The stream's data gate opens on registered state (read stage two or a
+       word in the FIFO); ``m_axis_tvalid`` and ``m_axis_tlast`` stay on the
+       free clock and ``m_axis_tready`` only on the load enable
+     - RTL assertions ``valid_falls_after_last_word`` and
+       ``release_of_ready_slot`` in stall, workload and every other run; the
+       fault that moves valid and last behind the gate fails both; routed
+       timing of the gate's enable
+   * - 16
+     - Gating a lane's pipeline stages repeats a product into the accumulator
+     - high
+     - Stages, tags, accumulator and step operand stay on the lane gate
+     - bit-exact factors in every run of the bench
+   * - 17
+     - SRAM read registers gated with the unit that owns them miss another
+       unit's reads
+     - medium
+     - Each macro's read register has its own gate, enabled by a one-cycle
+       delayed copy of that macro's read
+     - stream, replay and workload; four-state run
+   * - 18
+     - Leaf clusters larger than 8 break the fanout limit on clock nets
+     - medium
+     - Leaf clusters stay at 8 and the skew target as in release 1.0
+     - electrical and clocks checks of the release run
+   * - 19
+     - The reintegration gate's enable (command taken or reintegration
+       running) is high in 44% of the workload, so it saves little
+     - medium
+     - First sample and length get a gate on the taken command alone; the
+       window counter, which counts while a reintegration runs, gets its own
+     - bench figure ``window_cycles`` unchanged (101,940); power of the
+       window-control step
+   * - 20
+     - The report registers might be counters that advance every cycle
+     - medium
+     - Only snapshots (``window_cycles``, ``sample_cycles`` and the longest
+       sample interval) sit behind the report gate; the window counter and the
+       sample interval counter do not
+     - workload and registers (figures and register reads)
+   * - 21
+     - An enable with an unknown value after reset, a gated register with a
+       synchronous clear, or an enable source behind its own gate
+     - medium
+     - Every enable comes from flops with an asynchronous reset on the free
+       clock or on the lane gate; gated registers have an asynchronous reset
+       or none, and no synchronous clear; no enable source sits behind the
+       gate that it drives
+     - four-state run; reset_core, reset_reg and reset_both
+   * - 22
+     - New branches with their own latency add skew at ports, eat the enable
+       budget if gates sit in series, and shrink hold margins
+     - medium
+     - Every new gate takes ``clk`` itself, never a gated clock, and the tree
+       builder balances its branch with the others
+     - clocks, slack (hold at every corner in func and shift) and per-stage
+       slack of the release run
+   * - 23
+     - The savings arithmetic assumes free-running flops and leaves out the
+       gates' own cost and the ingress holding register
+     - medium
+     - The S5 clock of every gated group was read from the clock-gating
+       report (all free but the lanes); the IMU holding register is gated on
+       ``imu_ready``; the gates' cost is in the measured figure
+     - the sign-off's power figure of the release run
+   * - 24
+     - A sample RAM read outside ``read_stage_one`` would leave a stale sample
+     - low
+     - The window control's ``sample_read`` is the only read of either sample
+       RAM, and ``read_stage_one`` is its copy one cycle later, so it is each
+       macro's delayed read enable; the macro's output changes only on a read
+       (its read enable is low in a write)
+     - bit-exact factors in every run; gate-level runs
+   * - 25
+     - The grid's margin was stated against the whole 3% and not per rail
+     - low
+     - The specification states the drop of each rail against the 3% limit
+       and what the chip keeps
+     - ir check of the release run
+   * - 26
+     - Mutants that widen an enable, and stuck-at-1 faults on an enable,
+       change only power
+     - low
+     - The sign-off proves such mutants equivalent and replaces them; a stuck
+       enable is not testable by scan and is listed in the integration notes
+     - mutants check of the release run

@@ -1085,8 +1085,11 @@ bias correction      corrected sample          144    ``read_stage_two``        
 factor read (2)      stream read registers     96     that RAM's read, one cycle later     0.3%   0.67 mW
 stream data          FIFO, ``m_axis_tdata``    293    word in read stage two or FIFO       0.3%   2.0 mW
 feature stage two    second data stage         128    ``stage_one_valid``                  50%    0.45 mW
-reintegration        first sample, length,     73     command taken or reintegration       0%     0.5 mW
-                     window counter                   running
+IMU holding          ``hold_data``             96     ``imu_ready``                        56%    0.30 mW
+reintegration        first sample and length   41     command taken                        0%     0.29 mW
+command
+window counter       ``window_counter``        32     command taken or reintegration       44%    0.13 mW
+                                                      running
 report               window and sample cycles  64     factor written, window done, first   0.5%   0.45 mW
                                                       issue, sample begin
 live window          ``live_first``            32     live start or factor packing         2%     0.22 mW
@@ -1096,11 +1099,16 @@ The lane rows count once for each of the three lanes, which gives 9.5 mW for
 the lanes and about 16 mW in all, so the estimate for release 1.1 is 42 to
 44 mW. The feature pipe's first stage stays on the free clock because its only
 valid is the input port, and the second stage's gate also stops the output
-repeaters from switching while ``feat_out_valid`` is low. The ingress holding
-register loads whenever ``imu_ready`` is high (56% of the cycles), and the
-sequencer's schedule state advances in every cycle of a sample, so neither is
-gated. Larger leaf clusters are no lever, because the sign-off holds clock nets
-to the kit's fanout of 8.
+repeaters from switching while ``feat_out_valid`` is low. The sequencer's
+schedule state advances in every cycle of a sample, so it is not gated. Larger
+leaf clusters are no lever, because the sign-off holds clock nets to the kit's
+fanout of 8. The schedule's repeated SRAM reads (about 0.4 mW) are not removed
+in this release.
+
+Every gate takes ``clk`` itself, never the output of another gate. Every
+enable is decoded from flops with an asynchronous reset, and no enable source
+sits behind the gate that it drives. The gated registers have an asynchronous
+reset or none, and none has a synchronous clear.
 
 Sign-off modes
 --------------
