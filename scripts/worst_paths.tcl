@@ -114,6 +114,16 @@ if {$part eq "setup"} {
   foreach {title paths} $groups {
     if {[table $output "$title, worst five setup paths" $paths]} { lappend empty $title }
   }
+
+  # CLOCK GATE ENABLES
+  # Each gate's clock pin sits earlier in the tree than the flops behind it, so its enable path is listed
+  # for every gate.
+  set gate_paths {}
+  foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+    lappend gate_paths {*}[worst max 1 [list -to [get_pins [get_full_name $gate]/GATE]]]
+  }
+  set gate_title "Clock gate enables, worst setup path of each of [llength $gate_paths] gates"
+  if {[table $output $gate_title [lsort -real -index 0 $gate_paths]]} { lappend empty "clock gate enables" }
 }
 
 # HOLD
