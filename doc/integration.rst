@@ -297,3 +297,7 @@ Open weaknesses
   make them tighter than the block's own timing.
 * The block gives no memory-test access, and no scan capture mode is signed
   off.
+* Each clock gate opens in shift through its test enable on ``scan_en``. A
+  gate enable stuck at 1 changes only power, because every gated register
+  keeps its own load condition, so scan patterns can't detect it. A gate
+  enable stuck at 0 shows in capture.
