@@ -173,8 +173,8 @@ module factor_writer (
     );
 
     // READ REGISTERS
-    // Each RAM holds its last read data until the next read, so its read register loads only in the cycle
-    // after a read of that RAM.
+    // Each RAM holds its last read data until the next read, so its read register is clocked only in the
+    // cycle after a read of that RAM. It takes the RAM outputs straight, to keep the read path free.
     logic read_done_0;
     logic read_done_1;
     logic read_clock_0;
@@ -205,15 +205,11 @@ module factor_writer (
     );
 
     always_ff @(posedge read_clock_0) begin
-        if (read_done_0) begin
-            read_data_0 <= ram_data_0;
-        end
+        read_data_0 <= ram_data_0;
     end
 
     always_ff @(posedge read_clock_1) begin
-        if (read_done_1) begin
-            read_data_1 <= ram_data_1;
-        end
+        read_data_1 <= ram_data_1;
     end
 
     // ASSERTIONS

@@ -150,8 +150,9 @@ module imu_ingress (
         {window_first, window_last} <= flags_stage_two;
     end
 
-    // The RAM outputs hold the last read until the next one, so each read register loads only in the cycle
-    // after its RAM's read, and the correction registers one cycle later.
+    // The RAM outputs hold the last read until the next one, so each read register is clocked only in the
+    // cycle after its RAM's read, and the correction registers one cycle later. The read registers take the
+    // RAM outputs straight, with no load enable in front of them, to keep the 5.3 ns read path free.
     logic gyro_read_clk;
     logic accel_read_clk;
     logic correction_clk;
@@ -178,15 +179,11 @@ module imu_ingress (
     );
 
     always_ff @(posedge gyro_read_clk) begin
-        if (read_stage_one) begin
-            gyro_read <= gyro_ram_data;
-        end
+        gyro_read <= gyro_ram_data;
     end
 
     always_ff @(posedge accel_read_clk) begin
-        if (read_stage_one) begin
-            accel_read <= accel_ram_data;
-        end
+        accel_read <= accel_ram_data;
     end
 
     // BIAS CORRECTION
