@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# Buffers only: the SRAM taps hang on tree nets that carry clk uninverted.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

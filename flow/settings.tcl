@@ -58,6 +58,8 @@ set place_density 0.60
 # hangs on the register tree within the reach of the pin.
 set cts_cluster_size 8
 set cts_max_skew 0.2
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
 set sram_clock_lead 0.75
 set sram_lead_tolerance 0.1
 set sram_lead_window_min 0.5
