@@ -88,15 +88,21 @@ drop. The block's drop limit is 3% per rail. The chip's own grid drop adds to
 the block's, so the chip's budget for its grid must leave room for it.
 
 Power on the workload (the testbench's sustained 256-sample reintegration), at
-the signed-off period, with the same activity at every corner (run S5):
+the signed-off period, with the same activity at every corner (release 1.1,
+run S9):
 
-==============  ==========  =========  ===========
+==============  ==========  =========  ============================
 Corner          Supply      Power      Drop, worst
-==============  ==========  =========  ===========
-slow            1.08 V      48.5 mW
-typical         1.20 V      59.1 mW    10.0 mV (0.84%)
-fast            1.32 V      72.2 mW
-==============  ==========  =========  ===========
+==============  ==========  =========  ============================
+slow            1.08 V      34.3 mW
+typical         1.20 V      41.5 mW    6.2 mV on VDD, 5.8 mV on VSS
+fast            1.32 V      50.8 mW
+==============  ==========  =========  ============================
+
+Release 1.0 drew 48.5, 59.1 and 72.2 mW at these corners (run S5). Most
+registers sit behind clock gates in release 1.1, so the block's current
+follows its activity more than before: while no window runs, the lanes, the
+stream and the read registers are stopped.
 
 The sign-off analyzed the drop at the typical corner. The specification
 (section Power grid) derives the grid from these figures.
@@ -228,8 +234,8 @@ Chain       Clock      Input and output            Content
 
 The cloned registers join the chains after stitching, so the lengths are
 traced from the final netlist and listed in ``scan_chains.txt`` with the first
-and last flop of each chain. In run S5 chains 0 to 7 held 1,040 to 1,155 flops
-each and chain 8 held 79, 8,562 flops in all.
+and last flop of each chain. In run S9 chains 0 to 7 held 1,040 to 1,158 flops
+each and chain 8 held 79, 8,565 flops in all.
 
 * ``scan_en`` selects shift. It has its own buffer tree and also drives the
   test enable of every clock gate, so the clocks reach every flop during shift.
@@ -286,10 +292,11 @@ Open weaknesses
 * The views are signed off only as far as the run that made them. The
   manifest names that run and its commit, and its record in ``runs/`` gives
   the verdict. The README (section Open weaknesses) lists what remains open.
-* The power of run S5 (59.1 mW at the typical corner) is well above the first
-  estimate of 40 mW, and the cell count above the first estimate of 32,000.
-  The specification derives the grid (section Power grid) and gives the size
-  (section Sizing) from the measured design.
+* The cell count is above the first estimate of 32,000. The specification
+  derives the grid (section Power grid) and gives the size (section Sizing)
+  from the measured design. The sign-off's power figure overstates the scan
+  flops' internal power (README, section Open weaknesses), so the powers
+  above are on the high side.
 * The SPEF files hold nominal RC at every corner (section Instancing and
   views).
 * The Liberty views are of the functional mode only. The layout tool leaves

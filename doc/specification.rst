@@ -858,6 +858,15 @@ nearest 32,000 within the accepted range of 3 to 5, and three is also the
 count that the schedule uses, one lane for each row of a three-row block, so
 ``NUM_LANES`` is 3. Nothing was added or removed to approach the estimate.
 
+Release 1.1 adds 26 clock gates with their enable logic, four enable flops,
+and a load condition on the bias correction and the feature pipe's second
+stage, which loaded in every cycle before. Its synthesis (run S9) gives 56,750
+cells without buffers and ties, 48,347 logic cells and 8,403 registers, and
+60,099 cells with them. The feature pipe grew by 258 cells and the ingress by
+165 (the two load conditions), the preintegrator by 164 and the window control
+by 24 (gates and enables), and the top level's glue shrank by 65. The planned
+size is 56,750 cells from release 1.1 on.
+
 Memories
 --------
 
@@ -951,6 +960,11 @@ AXI4-Stream port are at the top.
   beside the SRAMs.
 * Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
+Only the SRAMs, the capture registers, the feature stages and the sequencer
+are placed by guides; the placer puts the other units. In release 1.1 (run
+S9) it put the delta-state unit north of the covariance pair and the three
+lanes east of it, where release 1.0 had them west.
+
 Outline
 ~~~~~~~
 
@@ -985,17 +999,17 @@ pitch of 30 um or less, tied to TopMetal1 and placed by the macro's orientation
 so that they cross the ``VDD!`` band (38.8 um next to the pin edge), the
 ``VDDARRAY!`` band (73.3 um at the far side) and ``VSS!``.
 
-The plan sized the grid for an estimated 40 mW. The signed-off layout draws
-more, so the grid is derived here from what was measured on the workload (run
-S4, same activity at every corner):
+The plan sized the grid for an estimated 40 mW. Release 1.0 drew more, so the
+grid was derived from what was measured on the workload (run S4, same activity
+at every corner). Release 1.1 draws less (run S9):
 
-==========  =======  ========  =======
-Corner      Supply   Power     Current
-==========  =======  ========  =======
-typical     1.20 V   59.3 mW   49.4 mA
-slow        1.08 V   48.6 mW   45.0 mA
-fast        1.32 V   72.5 mW   54.9 mA
-==========  =======  ========  =======
+==========  =======  ==========  ==========  ==========
+Corner      Supply   Power, S4   Power, S9   Current, S9
+==========  =======  ==========  ==========  ==========
+typical     1.20 V   59.3 mW     41.5 mW     34.6 mA
+slow        1.08 V   48.6 mW     34.3 mW     31.8 mA
+fast        1.32 V   72.5 mW     50.8 mW     38.5 mA
+==========  =======  ==========  ==========  ==========
 
 TopMetal1 straps of 2.2 um at a pitch of 100.8 um, 21 a rail, carry the
 current across the block, and Metal5 straps of 1.2 um every 26 rows (98.3 um)
@@ -1004,16 +1018,16 @@ its two ends, the sign-off's static analysis at the typical corner gives a
 worst drop of 10.1 mV (0.84%) at 49.4 mA, so the grid acts as about 0.20 ohm
 from the feed points to the worst row. At the fast corner's 54.9 mA the same
 grid drops about 11.2 mV, 0.85% of 1.32 V, and less in practice, because the
-metal's resistance falls at low temperature. The limit of 3% is 36 mV at
-1.20 V, so the grid carries about 3.5 times the typical current (176 mA)
-before it reaches the limit. We keep the 100.8 um pitch. Half as many
-TopMetal1 straps would roughly double the drop and still pass, but the chip's
-own drop in TopMetal2 adds to the block's, so the 3% is shared between the
-levels, and the chip keeps over 2% of it.
+metal's resistance falls at low temperature. The specification's limit of 3%
+on each rail is 36 mV at 1.20 V. The chip's own drop in TopMetal2 adds to the
+block's, so we keep the 100.8 um pitch and leave the chip over 2% of the 3%.
+Half as many TopMetal1 straps would roughly double the block's drop, which
+would still meet its limit but leave the chip less than that.
 
 Release 1.1 gates the holding registers (section Clock tree, clock gating and
-scan) and is expected to draw 42 to 44 mW at the typical corner, at most
-48 mW. The grid stays as it is, and the drop falls with the current.
+scan). At its 34.6 mA the sign-off gives a worst drop of 6.2 mV (0.52%) on
+``VDD`` and 5.8 mV (0.48%) on ``VSS`` at the typical corner (run S9), and the
+grid stays as it is. The SRAMs' ``VDDARRAY!`` pins are on ``VDD``.
 
 Clock tree, clock gating and scan
 ---------------------------------
@@ -1046,8 +1060,11 @@ registers outside the lanes' pipeline stages load in a small fraction of the
 cycles, so release 1.1 puts each such group behind a gate of its own. The rules
 for every gate:
 
-* The registers keep their load condition, and the gate opens whenever that
-  condition can be true, so the gate only stops clocks that load nothing.
+* A register keeps its load condition in logic, and the gate opens whenever
+  that condition can be true, so the gate only stops clocks that load nothing.
+  The SRAM read registers are the exception: they take the RAM outputs
+  straight, with no logic in front, and load on every edge of their gated
+  clock.
 * The enable comes from registered state, never straight from an input port,
   and every flop behind it has a known enable after reset. A register that
   must change during reset or just after its release is not gated.
@@ -1109,6 +1126,15 @@ Every gate takes ``clk`` itself, never the output of another gate. Every
 enable is decoded from flops with an asynchronous reset, and no enable source
 sits behind the gate that it drives. The gated registers have an asynchronous
 reset or none, and none has a synchronous clear.
+
+Measured on the layout of release 1.1 (run S9), the block draws 41.5 mW, 17.6
+mW less than release 1.0. The lane gates saved 9.1 mW, the SRAM read and
+correction gates 3.7 mW, the stream 1.5 mW, the feature pipe 1.5 mW and the
+window control with the IMU holding register 1.2 mW, on builds that still had
+an enable multiplexer in front of each SRAM read register (one build for each
+step, run record S9). The duties of the table held on the workload except the lane
+hold gate's, which is open in 22% of the cycles against 7.5%, because the
+three ``hold_load`` bits load in different cycles.
 
 Sign-off modes
 --------------
