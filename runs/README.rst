@@ -183,3 +183,84 @@ compared with it.
      -
      - 0
      -
+   * - V1 to V4 (`12_release.rst`)
+     - aaefc07 units in clones of 249323a
+     - GDS, power only
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - G1 (`12_release.rst`)
+     - aaefc07, work tree
+     - GDS, power, slack, clocks and electrical
+     - +0.357
+     - 0
+     - +0.039
+     -
+     -
+     -
+   * - G2 (`12_release.rst`)
+     - 499046f, work tree
+     - GDS, sign-off without coverage, mutants, rtl, drc and faults; record written
+     - +0.157
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 1,131,242
+   * - S6 (`12_release.rst`)
+     - d9d5399, clean checkout, release bars
+     - stopped during the sign-off: CI failed the floorplan check on the same commit
+     -
+     -
+     -
+     -
+     -
+     -
+   * - G3 (`12_release.rst`)
+     - 13fe194, work tree
+     - GDS, sign-off without coverage, mutants, rtl, drc and faults; record written
+     - +0.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1,117,961
+   * - S7 (`12_release.rst`)
+     - d2f7502, clean checkout, release bars
+     - full sign-off, stopped after rtl failed (pairing of the lanes' tag stages)
+     - +0.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1,117,961
+   * - D2 (`12_release.rst`)
+     - 13fe194, G3's GDS (geometry of S7 and S8)
+     - drc with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - S8 (`12_release.rst`)
+     - f0b8f3c, clean checkout, release bars
+     - full sign-off: 30 passed, faults failed (a fault patch no longer applied)
+     - +0.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1,117,961
+   * - S9 (`12_release.rst`)
+     - cd4124c, clean checkout, release bars
+     - GDS, full sign-off
+     - +0.081
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1,117,961
