@@ -31,11 +31,25 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
+# scan capture at the tester's clock, with scan_en free
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+optional = true
+
 # CLOCK AND RESET DRIVERS
 [[timing.port]]
 name = ["clk", "reg_clk"]
 modes = ["func", "shift"]
 driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["clk", "reg_clk"]
+modes = ["capture"]
+driver = "sg13g2_buf_8"
+optional = true
 
 # FUNCTIONAL PORTS
 [[timing.port]]
@@ -87,6 +101,16 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# SCAN CAPTURE
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+optional = true
 
 # MEMORIES
 [[macro]]
