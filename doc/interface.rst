@@ -114,6 +114,13 @@ Address  Name                  Access  Reset value  Content
 0x1B     NOISE_POSITION        RW      0            [23:0] Q9.14
 0x1C     NOISE_GYRO_BIAS       RW      0            [23:0] Q9.14
 0x1D     NOISE_ACCEL_BIAS      RW      0            [23:0] Q9.14
+0x20     MEMTEST_COMMAND       WO      0            [31:0] key 0x4D425354 starts the memory test
+0x21     MEMTEST_SELF_CHECK    RW      0            [0] ENABLE, [3:1] MACRO, [9:4] BIT, [17:10] ADDRESS
+0x22     MEMTEST_STATUS        RO      0            [0] BUSY, [1] DONE, [2] FAILED, [13:8] FAIL per macro
+0x23     MEMTEST_FAIL_LOCATION RO      0            [7:0] address, [11:8] step, [14:12] macro, [31] VALID
+0x24     MEMTEST_FAIL_OP       RO      0            [12:0] operation number of the first failure
+0x25     MEMTEST_SIGNATURE     RO      0            [31:0] signature of the last test
+0x26     MEMTEST_CYCLES        RO      0            [15:0] clk cycles of the last test
 =======  ====================  ======  ===========  ==========================================
 
 The parameter registers 0x10 to 0x1D are shadow registers and read back what
@@ -132,6 +139,8 @@ Bit  Name                   Access  Meaning
 2    CORE_RESET             RW1C    set by a core reset; a factor in flight was cut
 3    REINTEGRATING          RO      a reintegration is running or waiting to be taken
 4    SLOTS_FULL             RO      all four factor slots hold factors
+5    TEST_REFUSED           RW1C    a memory-test start was refused
+6    TESTING                RO      the memory test is running
 ===  =====================  ======  ==================================================
 
 ``WINDOW_CYCLES`` counts ``clk`` cycles from the cycle in which the last
@@ -175,6 +184,78 @@ Requests on one resource
   read goes first.
 * A factor finished while all slots are full waits in the integration state;
   integration stops until a slot is free.
+
+Memory test
+-----------
+
+The memory test checks the six SRAM arrays with March C- and a bit-mask step
+(Kampen-IPU specification, section Memory test). It overwrites every SRAM, so
+it is accepted only while the integration path is idle, and when it ends the
+block is as after a core reset with the configuration registers kept.
+
+A write of 0x4D425354 to ``MEMTEST_COMMAND`` starts the test. Any other value
+is ignored. The start is refused, and ``TEST_REFUSED`` is set, while
+``LIVE_ENABLE`` is 1 or a live window is still open, while ``REINTEGRATING``
+is 1, while a factor is being written or a slot holds a factor, while
+``m_axis_tvalid`` is high, or while a test runs. A refused start changes
+nothing else.
+
+An accepted start clears ``DONE``, ``FAILED``, the fail bits, ``VALID`` and
+the signature, sets ``BUSY`` and ``TESTING`` in the next access, and
+lowers ``imu_ready`` from the next cycle until the test has ended. A sample
+taken in the cycle of the start is stored before the test begins. While the
+test runs:
+
+* ``imu_ready`` and ``m_axis_tvalid`` stay low.
+* A reintegration start is rejected and sets ``REJECTED``.
+* Registers can be read and written, ``COMMIT`` works as usual, and the
+  feature bus carries every feature.
+
+When the test ends, ``BUSY`` and ``TESTING`` read 0 and ``DONE`` 1.
+``SAMPLE_COUNT`` and ``STORED_SAMPLES`` are 0, the factor slots are empty and
+the next factor is the first of its slot sequence, as after a core reset. The
+configuration registers and the ``STATUS`` bits other than ``TESTING`` keep
+their values, so a reintegration started right after the test is rejected
+because no samples are stored. ``imu_ready`` rises in the cycle after the test
+ends, and ``MEMTEST_CYCLES`` holds the number of ``clk`` cycles from the cycle
+in which the start was taken to the last cycle in which ``BUSY`` was 1.
+
+``FAILED`` is the or of the six fail bits. Fail bit n belongs to macro n:
+0 and 1 are the gyro and accelerometer sample RAMs, 2 and 3 the covariance
+RAMs and 4 and 5 the factor RAMs. ``MEMTEST_FAIL_LOCATION`` and
+``MEMTEST_FAIL_OP`` describe the first failing read. Where several macros fail
+in that read, the lowest number is given. On healthy memories ``FAILED`` is 0
+and ``MEMTEST_SIGNATURE`` equals the value that the model gives.
+
+``MEMTEST_SELF_CHECK`` makes the test fail on healthy memories. With
+``ENABLE`` set, the expected value of bit ``BIT`` of macro ``MACRO`` is
+inverted on every read of address ``ADDRESS``. The register is copied when
+the test starts. ``MACRO`` above 5 or ``BIT`` above 47 inverts nothing. The
+test then reports that macro failing first at step 1, address ``ADDRESS``
+and operation 256 + 2 x ``ADDRESS``, with the signature of a healthy test.
+
+The test takes about 5,900 ``clk`` cycles (43 us at 137 MHz). A procedure:
+
+#. Write ``CONTROL`` = 0 and wait until the open window has been packed and
+   the stream has sent every factor (``SLOTS_FULL`` and ``REINTEGRATING``
+   read 0, and no factor is left to receive).
+#. Optionally write ``MEMTEST_SELF_CHECK``.
+#. Write 0x4D425354 to ``MEMTEST_COMMAND``, then read ``STATUS``. If
+   ``TEST_REFUSED`` is set, clear it and retry from step 1.
+#. Poll ``MEMTEST_STATUS`` until ``DONE`` reads 1, then read the fail bits,
+   the first failure and the signature.
+
+Resets during the test:
+
+* A core reset aborts the test. Every register returns to its reset value,
+  and the contents of the SRAMs are undefined. The block leaves the reset as
+  from any other core reset, with an empty ring buffer and empty slots.
+* A register-port reset alone does not affect the test. A ``MEMTEST_COMMAND``
+  write that is lost in that reset starts nothing, and the solver reads
+  ``MEMTEST_STATUS`` to find out.
+* A register request raised in the first ``reg_clk`` cycle after either reset
+  ends is performed exactly once, as after any reset (section Resets), and
+  reads the memory-test registers with the values that the reset left.
 
 AXI4-Stream master
 ------------------

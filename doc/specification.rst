@@ -872,7 +872,8 @@ Memories
 
 Six ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros (596.48 x 118.78 um, pins on
 Metal2 along one long edge, Metal1 to Metal4 blocked) sit behind the
-``sram_256x48`` wrapper, which ties the test inputs inactive and ``A_DLY`` to 1.
+``sram_256x48`` wrapper, which also holds the macro's read register and its
+memory-test collar (section Memory test).
 
 .. list-table::
    :header-rows: 1
@@ -893,6 +894,188 @@ Metal2 along one long edge, Metal1 to Metal4 blocked) sit behind the
 Read access at the slow corner is about 5.3 ns of the 7.30 ns period, so every
 read is captured in a register at the macro's outputs with no logic in between.
 A mux between the two RAMs of a pair is in the following stage.
+
+Memory test
+-----------
+
+Release 1.2 adds a built-in test of the six SRAM arrays. One controller,
+``u_memory_test`` in ``clk``, runs March C- on all six macros in parallel
+through each macro's own test port, and a collar beside every macro drives that
+port and checks what the macro reads back. The test is started and read through
+the register port (interface specification, section Memory test). It destroys
+the contents of every SRAM, so it runs only while the integration path is idle,
+and it leaves the ring buffer and the factor slots empty.
+
+Macros are numbered in the status registers as follows.
+
+======  ========================================
+Number  Instance
+======  ========================================
+0       ``u_ingress.u_sample_ram_gyro``
+1       ``u_ingress.u_sample_ram_accel``
+2       ``u_preintegrator.u_cov_ram_0``
+3       ``u_preintegrator.u_cov_ram_1``
+4       ``u_factor_writer.u_factor_ram_0``
+5       ``u_factor_writer.u_factor_ram_1``
+======  ========================================
+
+Wrapper and collar
+~~~~~~~~~~~~~~~~~~
+
+The ``sram_256x48`` wrapper holds the macro, the macro's read register with its
+clock gate, and the collar ``u_collar``. ``A_BIST_CLK`` takes the same net as
+``A_CLK``, so both ports are clocked from the macro's early tap, and ``A_DLY``
+is tied to 1. The functional inputs (``A_MEN``, ``A_WEN``, ``A_REN``,
+``A_ADDR``, ``A_DIN``, ``A_BM``) are driven exactly as in release 1.1, with no
+new logic, because the tightest paths of the block end there.
+
+The read register (``read_register``, 48 flops) moved into the wrapper from
+the units that own the macros. Its gate opens on ``read_done``, a flop that
+holds, one cycle late, the read that the macro performs on either port:
+(``A_MEN`` and ``A_REN`` and not ``A_BIST_EN``) or (``A_BIST_EN`` and
+``A_BIST_MEN`` and ``A_BIST_REN``). The units read the register as before, and
+its timing is unchanged.
+
+The collar registers each command from the controller next to the macro's
+pins. The command register holds the test port's enable, memory enable, write,
+read and address, and the data and mask already expanded into one value for
+the even bits and one for the odd bits, so the 48 data and 48 mask pins are
+driven from four flops through buffers. The expected value of a read travels
+two more stages beside the read, and the collar compares it with the read
+register in the cycle after that register was loaded. The comparator takes the
+read register through 48 buffers of its own (``sg13g2_buf_1``), so the loads on
+the covariance broadcast don't grow. The collar returns a fail bit and a 16-bit
+fold of the read word (bits 15:0 xor 31:16 xor 47:32) in a register.
+
+Controller
+~~~~~~~~~~
+
+The controller broadcasts one command a cycle from its command register. A
+command reaches the macro pins two cycles after the controller issues it, and
+the fail bit and fold of a read are back in the controller's return register
+five cycles after the read was issued. All six collars have the same depth, so
+the sequence at every macro is the controller's sequence, delayed by two
+cycles. The controller and each collar sit behind their own clock gate, whose
+enable is a flop of the controller that is set when a test is accepted and
+cleared when it has finished, so the workload's power does not change.
+
+The test is one sequence of 13 steps, one operation a cycle with no gap
+between steps. Addresses count up (⇑) from 0 to 255 or down (⇓) from 255 to
+0. In a step with several operations, all of them are done at one address
+before the next address.
+
+====  ==========  =======  ===============================  ==========
+Step  Background  Order    Operations at each address       Operations
+====  ==========  =======  ===============================  ==========
+0     solid       ⇑        w0                               256
+1     solid       ⇑        r0, w1                           512
+2     solid       ⇑        r1, w0                           512
+3     solid       ⇓        r0, w1                           512
+4     solid       ⇓        r1, w0                           512
+5     solid       ⇑        r0                               256
+6-11  checker     as 0-5   as 0-5                           2,560
+12    mask        ⇑        w1 under M, w0 under not M, rM   768
+====  ==========  =======  ===============================  ==========
+
+The 5,888 operations are numbered from 0 in the order of the table. The
+data of ``0`` at address ``a``, bit ``i``, is 0 with the solid background and
+``a[0] xor i[0]`` with the checkerboard, and ``1`` is its inverse. Every write
+of steps 0 to 11 writes all 48 bits. Step 12 starts from the checkerboard that
+step 11 read and checks the bit mask: at each address it writes all ones under
+the mask M = not checkerboard(a), then all zeros under not M, and reads M back.
+A mask bit stuck at 0 leaves the checkerboard, which is not M, and a mask that
+writes every bit leaves all zeros, so both are found at every address.
+
+The command word of an operation, which also enters the signature, is 16 bits:
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+7:0      address
+9:8      operation: 01 write, 10 read
+10       data value (the march's 0 or 1)
+11       background: 0 solid, 1 checkerboard
+13:12    mask: 00 all bits, 01 not checkerboard(a), 10 checkerboard(a)
+15:14    0
+=======  ==========================================================
+
+Step 12's writes are coded with the solid background and data 1 then 0, and
+its read with the checkerboard and data 1.
+
+Signature and first failure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two 32-bit multiple-input shift registers (MISR) compress the test. Each
+starts at 0xFFFFFFFF and steps as
+
+    s' = (s << 1) xor (s[31] ? 0x04C11DB7 : 0) xor w
+
+The command MISR steps once for every operation in order, with w the command
+word. The read MISR steps once for every read in order, with w = {f1 xor f3
+xor f5, f0 xor f2 xor f4}, where fn is the fold of macro n's read word. The
+signature is the xor of the two. The command MISR checks the order of the
+steps, the backgrounds and the mask step end to end, and the read MISR every
+word that was read. The model gives the signature for healthy memories.
+
+Each fail bit is sticky. The first cycle with a fail bit set records the lowest
+failing macro number, and the address, step and operation number of that read,
+which a delay line beside the command pipeline keeps.
+
+The self-check register flips one expected bit (``BIT``) of one macro
+(``MACRO``) at one address (``ADDRESS``), on every read of that address. The
+controller copies it when the test starts. On healthy memories that macro
+fails first at step 1, at operation 256 + 2 x ``ADDRESS``, and the signature
+is unchanged, because the flip acts on the comparison alone.
+
+Hand-over
+~~~~~~~~~
+
+The macro allows no access in the cycle before and the cycle after
+``A_BIST_EN`` changes, with ``A_MEN`` and ``A_BIST_MEN`` both low. The
+controller counts the sequence at the collars' depth:
+
+#. The start is accepted only while the integration path is idle: live
+   integration disabled and no live window open, no reintegration running or
+   waiting, the preintegrator idle, no factor being written, no factor slot
+   full and no stream word in flight (``m_axis_tvalid`` low). Otherwise it is
+   refused and ``TEST_REFUSED`` is set.
+#. From the cycle after acceptance ``imu_ready`` is held low. A sample taken in
+   the acceptance cycle is written to the ring buffer as usual, and the
+   controller waits until the IMU holding register is empty.
+#. The controller then issues one idle command with ``A_BIST_EN`` low and one
+   with it high, and the first write follows.
+#. After the last read it issues one idle command with ``A_BIST_EN`` high and
+   one with it low.
+#. When the last collar has taken that command and the last read's result is
+   back, the end of the test clears the ring buffer and the factor slots, and
+   done, the status and ``MEMTEST_CYCLES`` are loaded in one cycle. Busy,
+   ``imu_ready``, the acceptance of commands and the test's clock gates change
+   only after that cycle.
+
+While the test runs, reintegration commands are refused (``REJECTED``), a new
+start is refused (``TEST_REFUSED``), and the feature bus, the register port and
+``COMMIT`` work as usual. The whole test takes about 5,900 cycles (43 us), the
+operations plus the hand-over and the pipeline's fill. The testbench prints
+the exact figure.
+
+End of test and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The end of the test leaves the block as after a core reset, with the
+configuration registers kept: ``SAMPLE_COUNT`` and ``STORED_SAMPLES`` are 0,
+the live window state and the factor slots are empty, and the slot pointers
+of the factor writer and the stream are back at slot 0. The status bits
+``REJECTED``, ``SATURATED`` and ``CORE_RESET`` keep their values. Several of
+these registers sit behind release 1.1 gates that open only on their own
+loads, so the end-of-test clear joins each such gate's enable. It is the only
+synchronous clear of the block.
+
+A core reset during the test aborts it. It clears the controller and the
+collars asynchronously, so ``A_BIST_EN`` falls at once and every macro is
+handed back to its functional port, but the contents of the SRAMs are then
+undefined, because an asynchronous clear can't keep the idle cycles around
+``A_BIST_EN``. The block leaves that reset as from any other, with an empty ring
+buffer and empty slots. A register-port reset alone does not stop the test.
 
 Timing budgets
 --------------
@@ -956,12 +1139,18 @@ AXI4-Stream port are at the top.
 * The feature bus runs straight across the band north of the covariance pair
   on Metal5 and Metal3. Its first stage sits within about 300 um of the west
   edge and its second within about 300 um of the east edge.
+* Each memory-test collar sits in the strip in front of its macro's pin edge,
+  beside the read register, so the 48 data and mask pins of the test port are
+  driven from a few flops over short wires. The controller sits at the centre
+  of the die, west of the covariance channel, which keeps its longest broadcast
+  and return wires (to the corner macros) near 1.2 mm, well inside one cycle
+  with repeaters. It is placed by a guide, like the read registers.
 * Macros have a 20 um halo. Soft blockages cover the mouths of the channels
   beside the SRAMs.
 * Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
-Only the SRAMs, the capture registers, the feature stages and the sequencer
-are placed by guides; the placer puts the other units. In release 1.1 (run
+Only the SRAMs, the capture registers, the feature stages, the sequencer and
+the memory-test controller are placed by guides; the placer puts the other units. In release 1.1 (run
 S9) it put the delta-state unit north of the covariance pair and the three
 lanes east of it, where release 1.0 had them west.
 
@@ -1047,6 +1236,17 @@ Clock tree, clock gating and scan
   ``reg_clk``. No chain mixes clocks and none ends on a synchronizer's first
   stage. ``scan_mode`` bypasses the reset synchronizers so that the tester
   controls every reset, and ``scan_en`` has its own buffer tree.
+* ``scan_en`` is buffered by a planned tree, built by the flow after placement
+  and kept out of repair: one buffer next to the pin, then branches by region,
+  each buffer with at most 8 loads placed at the centre of its loads. It
+  reaches every scan flop's ``SCE`` and every clock gate's test enable in at
+  most 7 buffers. The floorplan check fails a deeper tree. Its depth and
+  insertion delay at each corner are given under Scan capture.
+* Every clock gate's enable is sampled by a scan flop of its own on the gate's
+  input clock (``enable_observed`` in the ``clock_gate`` wrapper). The flop
+  loads nothing in functional use; in capture it shows an enable stuck at 1,
+  which no gated register can show, because each keeps its own load
+  condition.
 * Registers in the lanes and the sequencer that drive more than 24 loads after
   placement are cloned. The list of cloned registers with their loads is a
   hand-off report, and equivalence must hold after cloning.
@@ -1146,8 +1346,24 @@ func     ``clk`` 7.30 ns,            ``scan_en`` = 0, ``scan_mode`` = 0
          ``reg_clk`` 20.0 ns
 shift    both 40 ns (25 MHz)         ``scan_en`` = 1, ``scan_mode`` = 1,
                                      ``rst_n`` = 1, ``reg_rst_n`` = 1
+capture  both 40 ns (25 MHz)         ``scan_mode`` = 1, ``rst_n`` = 1,
+                                     ``reg_rst_n`` = 1; ``scan_en`` free
 =======  ==========================  =====================================
 
 Uncertainty is 0.22 ns for setup and 0.05 ns for hold on every clock in every
-mode. OCV is 5% early and late on cells and nets. Setup is closed at
-slow_1p08V_125C and hold at every corner.
+mode. OCV is 5% early and late on cells and nets. Setup and hold are closed at
+every corner in every mode.
+
+Scan capture
+~~~~~~~~~~~~
+
+The ``capture`` mode times the launch and capture around a ``scan_en`` edge.
+``scan_en`` is an input with the scan budgets (10 ns each way against the
+mean clock arrival), so its tree to every ``SCE`` and every gate's test enable
+is timed, and every functional path is timed at the tester's clock. The
+crossings between ``clk`` and ``reg_clk`` keep their bounds
+(``set_max_delay -ignore_clock_latency``) without a hold check, because the
+capture procedure pulses one clock domain at a time. The pattern generator
+must therefore either pulse ``clk`` and ``reg_clk`` in separate capture
+cycles, or mask the flops that capture across domains (integration notes).
+The reset ports are held at 1, as in ``shift``.
