@@ -115,8 +115,8 @@ Address  Name                  Access  Reset value  Content
 0x1C     NOISE_GYRO_BIAS       RW      0            [23:0] Q9.14
 0x1D     NOISE_ACCEL_BIAS      RW      0            [23:0] Q9.14
 0x20     MEMTEST_COMMAND       WO      0            [31:0] key 0x4D425354 starts the memory test
-0x21     MEMTEST_SELF_CHECK    RW      0            [0] ENABLE, [3:1] MACRO, [9:4] BIT, [17:10] ADDRESS
-0x22     MEMTEST_STATUS        RO      0            [0] BUSY, [1] DONE, [2] FAILED, [13:8] FAIL per macro
+0x21     MEMTEST_SELF_CHECK    RW      0            [0] ENABLE, [3:1] MACRO, [9:4] BIT, [17:10] ADDRESS, [21:18] STEP
+0x22     MEMTEST_STATUS        RO      0            [0] BUSY, [1] DONE, [2] FAILED, [13:8] FAIL per macro, [19:16] STARTS
 0x23     MEMTEST_FAIL_LOCATION RO      0            [7:0] address, [11:8] step, [14:12] macro, [31] VALID
 0x24     MEMTEST_FAIL_OP       RO      0            [12:0] operation number of the first failure
 0x25     MEMTEST_SIGNATURE     RO      0            [31:0] signature of the last test
@@ -141,6 +141,7 @@ Bit  Name                   Access  Meaning
 4    SLOTS_FULL             RO      all four factor slots hold factors
 5    TEST_REFUSED           RW1C    a memory-test start was refused
 6    TESTING                RO      the memory test is running
+7    IDLE                   RO      the integration path is idle, so a memory-test start would be accepted
 ===  =====================  ======  ==================================================
 
 ``WINDOW_CYCLES`` counts ``clk`` cycles from the cycle in which the last
@@ -194,7 +195,9 @@ it is accepted only while the integration path is idle, and when it ends the
 block is as after a core reset with the configuration registers kept.
 
 A write of 0x4D425354 to ``MEMTEST_COMMAND`` starts the test. Any other value
-is ignored. The start is refused, and ``TEST_REFUSED`` is set, while
+is ignored. ``IDLE`` reads 1 exactly when a start would be accepted, and
+``STARTS`` counts accepted starts modulo 16, so a start that was lost can be
+told from one that finished. The start is refused, and ``TEST_REFUSED`` is set, while
 ``LIVE_ENABLE`` is 1 or a live window is still open, while ``REINTEGRATING``
 is 1, while a factor is being written or a slot holds a factor, while
 ``m_axis_tvalid`` is high, or while a test runs. A refused start changes
@@ -229,21 +232,25 @@ and ``MEMTEST_SIGNATURE`` equals the value that the model gives.
 
 ``MEMTEST_SELF_CHECK`` makes the test fail on healthy memories. With
 ``ENABLE`` set, the expected value of bit ``BIT`` of macro ``MACRO`` is
-inverted on every read of address ``ADDRESS``. The register is copied when
-the test starts. ``MACRO`` above 5 or ``BIT`` above 47 inverts nothing. The
-test then reports that macro failing first at step 1, address ``ADDRESS``
-and operation 256 + 2 x ``ADDRESS``, with the signature of a healthy test.
+inverted on the read of address ``ADDRESS`` in step ``STEP``. The register is
+copied when the test starts. ``MACRO`` above 5, ``BIT`` above 47, ``STEP``
+above 12 or a step without reads (0, 6) inverts nothing. The test then reports
+that macro failing first at that read, with the signature of a healthy test.
+The operation numbers are given in the Kampen-IPU specification (section
+Memory test).
 
 The test takes about 5,900 ``clk`` cycles (43 us at 137 MHz). A procedure:
 
-#. Write ``CONTROL`` = 0 and wait until the open window has been packed and
-   the stream has sent every factor (``SLOTS_FULL`` and ``REINTEGRATING``
-   read 0, and no factor is left to receive).
+#. Write ``CONTROL`` = 0. The open live window is discarded at the next
+   sample boundary (section Requests on one resource). Receive every factor
+   still in the slots and wait until ``IDLE`` reads 1.
 #. Optionally write ``MEMTEST_SELF_CHECK``.
-#. Write 0x4D425354 to ``MEMTEST_COMMAND``, then read ``STATUS``. If
-   ``TEST_REFUSED`` is set, clear it and retry from step 1.
-#. Poll ``MEMTEST_STATUS`` until ``DONE`` reads 1, then read the fail bits,
-   the first failure and the signature.
+#. Read ``STARTS``, write 0x4D425354 to ``MEMTEST_COMMAND``, then read
+   ``STATUS``. If ``TEST_REFUSED`` is set, clear it and retry from step 1.
+#. Poll ``MEMTEST_STATUS`` until ``BUSY`` reads 0. The test has finished if
+   ``STARTS`` has advanced by one and ``DONE`` reads 1; then read the fail
+   bits, the first failure and the signature. ``DONE`` at 0 means that a core
+   reset aborted the test (``CORE_RESET`` is set).
 
 Resets during the test:
 

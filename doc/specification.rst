@@ -927,14 +927,20 @@ clock gate, and the collar ``u_collar``. ``A_BIST_CLK`` takes the same net as
 ``A_CLK``, so both ports are clocked from the macro's early tap, and ``A_DLY``
 is tied to 1. The functional inputs (``A_MEN``, ``A_WEN``, ``A_REN``,
 ``A_ADDR``, ``A_DIN``, ``A_BM``) are driven exactly as in release 1.1, with no
-new logic, because the tightest paths of the block end there.
+new logic and no new load, because the tightest paths of the block end there.
+``A_BIST_EN`` is the collar's enable flop and not ``scan_mode``, so scan shift
+and capture never hand a macro to its test port, whose datasheet allows no
+access next to an ``A_BIST_EN`` edge.
 
 The read register (``read_register``, 48 flops) moved into the wrapper from
 the units that own the macros. Its gate opens on ``read_done``, a flop that
-holds, one cycle late, the read that the macro performs on either port:
-(``A_MEN`` and ``A_REN`` and not ``A_BIST_EN``) or (``A_BIST_EN`` and
-``A_BIST_MEN`` and ``A_BIST_REN``). The units read the register as before, and
-its timing is unchanged.
+holds, one cycle late, the read that the macro performs on either port. The
+functional half is the unit's own read strobe, as in release 1.1 (for the
+covariance RAMs the enable and not write, for the others the read request), and
+the test half is the collar's registered test enable, memory enable and read.
+A functional read never meets an active test port, because the test starts
+only with the integration path idle. The units read the register as before,
+and its timing is unchanged.
 
 The collar registers each command from the controller next to the macro's
 pins. The command register holds the test port's enable, memory enable, write,
@@ -943,9 +949,11 @@ the even bits and one for the odd bits, so the 48 data and 48 mask pins are
 driven from four flops through buffers. The expected value of a read travels
 two more stages beside the read, and the collar compares it with the read
 register in the cycle after that register was loaded. The comparator takes the
-read register through 48 buffers of its own (``sg13g2_buf_1``), so the loads on
-the covariance broadcast don't grow. The collar returns a fail bit and a 16-bit
-fold of the read word (bits 15:0 xor 31:16 xor 47:32) in a register.
+read register through 48 AND gates of its own (``sg13g2_and2_1``), whose other
+input is the collar's compare enable, a flop that is high only while a test
+runs. The loads on the covariance broadcast don't grow, and in functional use
+the comparator and the fold don't switch. The collar returns a fail bit and a
+16-bit fold of the read word (bits 15:0 xor 31:16 xor 47:32) in a register.
 
 Controller
 ~~~~~~~~~~
@@ -1022,10 +1030,13 @@ failing macro number, and the address, step and operation number of that read,
 which a delay line beside the command pipeline keeps.
 
 The self-check register flips one expected bit (``BIT``) of one macro
-(``MACRO``) at one address (``ADDRESS``), on every read of that address. The
-controller copies it when the test starts. On healthy memories that macro
-fails first at step 1, at operation 256 + 2 x ``ADDRESS``, and the signature
-is unchanged, because the flip acts on the comparison alone.
+(``MACRO``) on the read of one address (``ADDRESS``) in one step (``STEP``).
+The controller copies it when the test starts. On healthy memories that macro
+fails first at that read, and the signature is unchanged, because the flip
+acts on the comparison alone. The first read of address A is operation
+256 + 2A in step 1, 1280 + 2(255 - A) in step 3, 3840 + 2(255 - A) in step 9
+and 5120 + 3A + 2 in step 12. The model gives the operation for every step.
+A step without reads (0 and 6) flips nothing.
 
 Hand-over
 ~~~~~~~~~
