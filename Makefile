@@ -556,11 +556,12 @@ xprop:
 	$(call xprop_run,$(VERIF)/xprop,$(RTL_FILES)) || { tail -20 $(VERIF)/xprop/xprop.log; exit 1; }
 	@grep "edges checked" $(VERIF)/xprop/xprop.log
 
-# The bad cases are the RTL with the reset of m_axis_tlast taken out, and with the reset of the factor
-# writer's busy flop taken out, which leaves the writer gate's enable unknown.
+# The bad cases are the RTL with the reset of m_axis_tlast taken out, with the reset of the factor writer's
+# busy flop taken out, which leaves the writer gate's enable unknown, and with the reset of a collar's test
+# enable taken out, which leaves that macro's A_BIST_EN unknown.
 xprop-bad:
-	rm -rf $(VERIF)/xprop_bad $(VERIF)/xprop_bad_gate
-	mkdir -p $(VERIF)/xprop_bad $(VERIF)/xprop_bad_gate
+	rm -rf $(VERIF)/xprop_bad $(VERIF)/xprop_bad_gate $(VERIF)/xprop_bad_test
+	mkdir -p $(VERIF)/xprop_bad $(VERIF)/xprop_bad_gate $(VERIF)/xprop_bad_test
 	cp -r rtl $(VERIF)/xprop_bad/
 	patch -s -d $(VERIF)/xprop_bad -p1 < tests/xprop/tlast_without_reset.patch
 	if $(call xprop_run,$(VERIF)/xprop_bad,$(addprefix $(VERIF)/xprop_bad/,$(RTL_FILES))); then \
@@ -571,6 +572,11 @@ xprop-bad:
 	if $(call xprop_run,$(VERIF)/xprop_bad_gate,$(addprefix $(VERIF)/xprop_bad_gate/,$(RTL_FILES))); then \
 	  echo "the four-state run passed a gate enable without a reset"; exit 1; fi
 	grep -m 3 "clock gate enables" $(VERIF)/xprop_bad_gate/xprop.log
+	cp -r rtl $(VERIF)/xprop_bad_test/
+	patch -s -d $(VERIF)/xprop_bad_test -p1 < tests/xprop/test_enable_without_reset.patch
+	if $(call xprop_run,$(VERIF)/xprop_bad_test,$(addprefix $(VERIF)/xprop_bad_test/,$(RTL_FILES))); then \
+	  echo "the four-state run passed an SRAM test enable without a reset"; exit 1; fi
+	grep -m 3 "SRAM test enables" $(VERIF)/xprop_bad_test/xprop.log
 
 # scan shift: $(1) folder, $(2) plusargs with the length of each chain
 define scan_run

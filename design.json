@@ -9,6 +9,8 @@
     "rtl/imu_ingress.sv",
     "rtl/mac_array.sv",
     "rtl/mac_lane.sv",
+    "rtl/memory_test.sv",
+    "rtl/memory_test_collar.sv",
     "rtl/multiplier_24x24.sv",
     "rtl/preintegrator.sv",
     "rtl/register_file.sv",

@@ -5,6 +5,7 @@ module delta_state
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               scan_mode,
 
     input  logic               sample_valid,
     input  logic               window_first,
@@ -140,6 +141,7 @@ module delta_state
         .clk       (clk),
         .enable    (busy),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (gated_clk)
     );
 

@@ -3,6 +3,7 @@ module factor_writer (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        scan_mode,
 
     // WINDOW CONTROL
     input  logic        factor_start,
@@ -28,7 +29,17 @@ module factor_writer (
     input  logic [6:0]  stream_word,
     output logic        stream_grant,
     output logic [47:0] read_data_0,
-    output logic [47:0] read_data_1
+    output logic [47:0] read_data_1,
+
+    // MEMORY TEST
+    input  logic        test_end,
+    output logic        writing,
+    input  logic              test_clock_enable,
+    input  logic [15:0]       test_command,
+    input  logic [1:0]        test_flip,
+    input  logic [5:0]        test_flip_bit,
+    output logic [1:0]        test_fail,
+    output logic [1:0][15:0]  test_fold
 );
 
     localparam logic [23:0] FACTOR_TAG = 24'h4B_4950;
@@ -52,13 +63,12 @@ module factor_writer (
     logic        read_ram_1;
     logic        ram_write_0;
     logic        ram_write_1;
-    logic [47:0] ram_data_0;
-    logic [47:0] ram_data_1;
 
     // SLOTS
     assign slot_free = ~slot_ready[write_slot] & ~busy;
     assign slots_full = &slot_ready;
     assign factor_written = write_valid & write_last;
+    assign writing = busy;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -83,12 +93,19 @@ module factor_writer (
                 header_step <= 2'd0;
             end
 
-            if (factor_written) begin
+            // The end of the memory test, which starts only with every slot empty, returns both pointers to
+            // slot 0 and the sequence number to 0, as a core reset does.
+            if (test_end) begin
+                write_slot <= '0;
+                sequence_number <= '0;
+            end else if (factor_written) begin
                 write_slot <= write_slot + 2'd1;
                 sequence_number <= sequence_number + 16'd1;
             end
 
-            if (slot_release) begin
+            if (test_end) begin
+                release_slot <= '0;
+            end else if (slot_release) begin
                 release_slot <= release_slot + 2'd1;
             end
 
@@ -107,6 +124,7 @@ module factor_writer (
         .clk       (clk),
         .enable    (factor_start | busy),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (writer_clock)
     );
 
@@ -152,65 +170,46 @@ module factor_writer (
     assign read_ram_0 = stream_grant & ~stream_slot[1];
     assign read_ram_1 = stream_grant & stream_slot[1];
 
+    // Each wrapper holds its RAM's read register, which loads in the cycle after a read of that RAM.
     sram_256x48 u_factor_ram_0 (
-        .clk        (clk),
-        .enable     (ram_write_0 | read_ram_0),
-        .write      (ram_write_0),
-        .address    (ram_write_0 ? write_address : {stream_slot[0], stream_word}),
-        .write_data (write_data),
-        .write_mask ({48{1'b1}}),
-        .read_data  (ram_data_0)
+        .clk               (clk),
+        .reset_n           (reset_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .enable            (ram_write_0 | read_ram_0),
+        .write             (ram_write_0),
+        .read_request      (read_ram_0),
+        .address           (ram_write_0 ? write_address : {stream_slot[0], stream_word}),
+        .write_data        (write_data),
+        .write_mask        ({48{1'b1}}),
+        .read_data         (read_data_0),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[0]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[0]),
+        .test_fold         (test_fold[0])
     );
 
     sram_256x48 u_factor_ram_1 (
-        .clk        (clk),
-        .enable     (ram_write_1 | read_ram_1),
-        .write      (ram_write_1),
-        .address    (ram_write_1 ? write_address : {stream_slot[0], stream_word}),
-        .write_data (write_data),
-        .write_mask ({48{1'b1}}),
-        .read_data  (ram_data_1)
+        .clk               (clk),
+        .reset_n           (reset_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .enable            (ram_write_1 | read_ram_1),
+        .write             (ram_write_1),
+        .read_request      (read_ram_1),
+        .address           (ram_write_1 ? write_address : {stream_slot[0], stream_word}),
+        .write_data        (write_data),
+        .write_mask        ({48{1'b1}}),
+        .read_data         (read_data_1),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[1]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[1]),
+        .test_fold         (test_fold[1])
     );
-
-    // READ REGISTERS
-    // Each RAM holds its last read data until the next read, so its read register is clocked only in the
-    // cycle after a read of that RAM. It takes the RAM outputs straight, to keep the read path free.
-    logic read_done_0;
-    logic read_done_1;
-    logic read_clock_0;
-    logic read_clock_1;
-
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            read_done_0 <= 1'b0;
-            read_done_1 <= 1'b0;
-        end else begin
-            read_done_0 <= read_ram_0;
-            read_done_1 <= read_ram_1;
-        end
-    end
-
-    clock_gate u_read_gate_0 (
-        .clk       (clk),
-        .enable    (read_done_0),
-        .scan_en   (scan_en),
-        .gated_clk (read_clock_0)
-    );
-
-    clock_gate u_read_gate_1 (
-        .clk       (clk),
-        .enable    (read_done_1),
-        .scan_en   (scan_en),
-        .gated_clk (read_clock_1)
-    );
-
-    always_ff @(posedge read_clock_0) begin
-        read_data_0 <= ram_data_0;
-    end
-
-    always_ff @(posedge read_clock_1) begin
-        read_data_1 <= ram_data_1;
-    end
 
     // ASSERTIONS
     start_into_free_slot : assert property (@(posedge clk) disable iff (!reset_n)

@@ -3,6 +3,7 @@ module feature_pipe (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
+    input  logic         scan_mode,
     input  logic         feat_in_valid,
     input  logic [127:0] feat_in_data,
     output logic         feat_out_valid,
@@ -34,6 +35,7 @@ module feature_pipe (
         .clk       (clk),
         .enable    (stage_one_valid),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (stage_two_clk)
     );
 

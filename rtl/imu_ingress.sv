@@ -3,6 +3,7 @@ module imu_ingress (
     input  logic               clk,
     input  logic               reset_n,
     input  logic               scan_en,
+    input  logic               scan_mode,
 
     // IMU PORT
     input  logic               imu_valid,
@@ -33,7 +34,18 @@ module imu_ingress (
     // RING STATE
     output logic               sample_write,
     output logic [31:0]        sample_count,
-    output logic [8:0]         stored_samples
+    output logic [8:0]         stored_samples,
+
+    // MEMORY TEST
+    input  logic               imu_hold,
+    input  logic               test_end,
+    output logic               hold_empty,
+    input  logic               test_clock_enable,
+    input  logic [15:0]        test_command,
+    input  logic [1:0]         test_flip,
+    input  logic [5:0]         test_flip_bit,
+    output logic [1:0]         test_fail,
+    output logic [1:0][15:0]   test_fold
 );
 
     logic        hold_full;
@@ -45,8 +57,6 @@ module imu_ingress (
     logic        reint_blocks;
     logic        ram_enable;
     logic [7:0]  ram_address;
-    logic [47:0] gyro_ram_data;
-    logic [47:0] accel_ram_data;
     logic [47:0] gyro_read;
     logic [47:0] accel_read;
     logic        read_stage_one;
@@ -56,6 +66,7 @@ module imu_ingress (
 
     // IMU PORT
     // The holding register loads whenever imu_ready is high, and imu_valid only decides whether it counts as full.
+    // The memory test holds imu_ready low from the cycle after its start until it has ended.
     assign transfer = imu_valid & imu_ready;
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -64,9 +75,11 @@ module imu_ingress (
             imu_ready <= 1'b0;
         end else begin
             hold_full <= transfer | (hold_full & ~sample_write);
-            imu_ready <= ~(transfer | (hold_full & ~sample_write));
+            imu_ready <= ~(transfer | (hold_full & ~sample_write) | imu_hold);
         end
     end
+
+    assign hold_empty = ~hold_full;
 
     logic hold_clk;
 
@@ -74,6 +87,7 @@ module imu_ingress (
         .clk       (clk),
         .enable    (imu_ready),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (hold_clk)
     );
 
@@ -92,11 +106,14 @@ module imu_ingress (
     assign reint_blocks = reint_protect & (reint_distance >= 32'd256);
 
     // RING WRITE
-    // A read by the window control in the same cycle goes first.
+    // A read by the window control in the same cycle goes first. The end of the memory test empties the ring.
     assign sample_write = hold_full & ~sample_read & ~live_blocks & ~reint_blocks;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            sample_count <= '0;
+            stored_samples <= '0;
+        end else if (test_end) begin
             sample_count <= '0;
             stored_samples <= '0;
         end else if (sample_write) begin
@@ -111,24 +128,45 @@ module imu_ingress (
     assign ram_enable = sample_read | sample_write;
     assign ram_address = sample_read ? read_address : sample_count[7:0];
 
+    // The read registers sit in the wrappers and load in the cycle after each read, which is read_stage_one.
     sram_256x48 u_sample_ram_gyro (
-        .clk        (clk),
-        .enable     (ram_enable),
-        .write      (sample_write),
-        .address    (ram_address),
-        .write_data (hold_data[47:0]),
-        .write_mask ({48{1'b1}}),
-        .read_data  (gyro_ram_data)
+        .clk               (clk),
+        .reset_n           (reset_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .enable            (ram_enable),
+        .write             (sample_write),
+        .read_request      (sample_read),
+        .address           (ram_address),
+        .write_data        (hold_data[47:0]),
+        .write_mask        ({48{1'b1}}),
+        .read_data         (gyro_read),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[0]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[0]),
+        .test_fold         (test_fold[0])
     );
 
     sram_256x48 u_sample_ram_accel (
-        .clk        (clk),
-        .enable     (ram_enable),
-        .write      (sample_write),
-        .address    (ram_address),
-        .write_data (hold_data[95:48]),
-        .write_mask ({48{1'b1}}),
-        .read_data  (accel_ram_data)
+        .clk               (clk),
+        .reset_n           (reset_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .enable            (ram_enable),
+        .write             (sample_write),
+        .read_request      (sample_read),
+        .address           (ram_address),
+        .write_data        (hold_data[95:48]),
+        .write_mask        ({48{1'b1}}),
+        .read_data         (accel_read),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[1]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[1]),
+        .test_fold         (test_fold[1])
     );
 
     // READ PIPELINE
@@ -150,41 +188,16 @@ module imu_ingress (
         {window_first, window_last} <= flags_stage_two;
     end
 
-    // The RAM outputs hold the last read until the next one, so each read register is clocked only in the
-    // cycle after its RAM's read, and the correction registers one cycle later. The read registers take the
-    // RAM outputs straight, with no load enable in front of them, to keep the 5.3 ns read path free.
-    logic gyro_read_clk;
-    logic accel_read_clk;
+    // The correction registers load one cycle after the read registers.
     logic correction_clk;
-
-    clock_gate u_gyro_read_gate (
-        .clk       (clk),
-        .enable    (read_stage_one),
-        .scan_en   (scan_en),
-        .gated_clk (gyro_read_clk)
-    );
-
-    clock_gate u_accel_read_gate (
-        .clk       (clk),
-        .enable    (read_stage_one),
-        .scan_en   (scan_en),
-        .gated_clk (accel_read_clk)
-    );
 
     clock_gate u_correction_gate (
         .clk       (clk),
         .enable    (read_stage_two),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (correction_clk)
     );
-
-    always_ff @(posedge gyro_read_clk) begin
-        gyro_read <= gyro_ram_data;
-    end
-
-    always_ff @(posedge accel_read_clk) begin
-        accel_read <= accel_ram_data;
-    end
 
     // BIAS CORRECTION
     always_ff @(posedge correction_clk) begin

@@ -118,6 +118,31 @@ module kampen_ipu #(
     logic [47:0]         read_data_0;
     logic [47:0]         read_data_1;
 
+    logic                live_open;
+    logic                factor_writing;
+    logic                test_start;
+    logic [21:0]         self_check;
+    logic                test_busy;
+    logic                test_done;
+    logic [3:0]          test_starts;
+    logic [5:0]          test_failed;
+    logic                test_fail_valid;
+    logic [2:0]          test_fail_macro;
+    logic [3:0]          test_fail_step;
+    logic [7:0]          test_fail_address;
+    logic [12:0]         test_fail_operation;
+    logic [31:0]         test_signature;
+    logic [15:0]         test_cycles;
+    logic                hold_empty;
+    logic                imu_hold;
+    logic                test_end;
+    logic                test_clock_enable;
+    logic [15:0]         test_command;
+    logic [5:0]          test_flip;
+    logic [5:0]          test_flip_bit;
+    logic [5:0]          test_fail;
+    logic [5:0][15:0]    test_fold;
+
     // RESETS
     reset_synchronizer u_reset_core (
         .clk        (clk),
@@ -160,6 +185,7 @@ module kampen_ipu #(
         .clk                    (clk),
         .reset_n                (core_reset_n),
         .scan_en                (scan_en),
+        .scan_mode              (scan_mode),
         .access_write           (access_write),
         .access_address         (access_address),
         .access_write_data      (access_write_data),
@@ -177,35 +203,62 @@ module kampen_ipu #(
         .sample_count           (sample_count),
         .stored_samples         (stored_samples),
         .window_cycles          (window_cycles),
-        .sample_cycles          (sample_cycles)
+        .sample_cycles          (sample_cycles),
+        .live_open              (live_open),
+        .factor_writing         (factor_writing),
+        .slots_occupied         (|slot_ready),
+        .stream_valid           (m_axis_tvalid),
+        .test_start             (test_start),
+        .self_check             (self_check),
+        .test_busy              (test_busy),
+        .test_done              (test_done),
+        .test_starts            (test_starts),
+        .test_fail              (test_failed),
+        .test_fail_valid        (test_fail_valid),
+        .test_fail_macro        (test_fail_macro),
+        .test_fail_step         (test_fail_step),
+        .test_fail_address      (test_fail_address),
+        .test_fail_operation    (test_fail_operation),
+        .test_signature         (test_signature),
+        .test_cycles            (test_cycles)
     );
 
     // INGRESS
     imu_ingress u_ingress (
-        .clk             (clk),
-        .reset_n         (core_reset_n),
-        .scan_en         (scan_en),
-        .imu_valid       (imu_valid),
-        .imu_data        (imu_data),
-        .imu_ready       (imu_ready),
-        .live_protect    (live_protect),
-        .live_first      (live_first),
-        .reint_protect   (reint_protect),
-        .reint_first     (reint_first),
-        .sample_read     (sample_read),
-        .read_address    (read_address),
-        .read_first      (read_first),
-        .read_last       (read_last),
-        .gyro_bias       (working_parameters[GYRO_BIAS +: 3]),
-        .accel_bias      (working_parameters[ACCEL_BIAS +: 3]),
-        .sample_valid    (sample_valid),
-        .gyro_corrected  (gyro_corrected),
-        .accel_corrected (accel_corrected),
-        .window_first    (window_first),
-        .window_last     (window_last),
-        .sample_write    (sample_write),
-        .sample_count    (sample_count),
-        .stored_samples  (stored_samples)
+        .clk               (clk),
+        .reset_n           (core_reset_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .imu_valid         (imu_valid),
+        .imu_data          (imu_data),
+        .imu_ready         (imu_ready),
+        .live_protect      (live_protect),
+        .live_first        (live_first),
+        .reint_protect     (reint_protect),
+        .reint_first       (reint_first),
+        .sample_read       (sample_read),
+        .read_address      (read_address),
+        .read_first        (read_first),
+        .read_last         (read_last),
+        .gyro_bias         (working_parameters[GYRO_BIAS +: 3]),
+        .accel_bias        (working_parameters[ACCEL_BIAS +: 3]),
+        .sample_valid      (sample_valid),
+        .gyro_corrected    (gyro_corrected),
+        .accel_corrected   (accel_corrected),
+        .window_first      (window_first),
+        .window_last       (window_last),
+        .sample_write      (sample_write),
+        .sample_count      (sample_count),
+        .stored_samples    (stored_samples),
+        .imu_hold          (imu_hold),
+        .test_end          (test_end),
+        .hold_empty        (hold_empty),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[1:0]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[1:0]),
+        .test_fold         (test_fold[1:0])
     );
 
     // WINDOW CONTROL
@@ -213,6 +266,7 @@ module kampen_ipu #(
         .clk                    (clk),
         .reset_n                (core_reset_n),
         .scan_en                (scan_en),
+        .scan_mode              (scan_mode),
         .live_enable            (live_enable),
         .window_length          (window_length),
         .reint_end              (reint_end),
@@ -247,7 +301,10 @@ module kampen_ipu #(
         .factor_length          (factor_length),
         .factor_reintegrated    (factor_reintegrated),
         .factor_saturated       (factor_saturated),
-        .factor_end_sample      (factor_end_sample)
+        .factor_end_sample      (factor_end_sample),
+        .testing                (test_busy),
+        .test_end               (test_end),
+        .live_open              (live_open)
     );
 
     // PREINTEGRATOR
@@ -257,6 +314,7 @@ module kampen_ipu #(
         .clk               (clk),
         .rst_n             (core_reset_n),
         .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
         .sample_read       (sample_read),
         .sample_valid      (sample_valid),
         .gyro_corrected    (gyro_corrected),
@@ -280,7 +338,13 @@ module kampen_ipu #(
         .factor_word_index (factor_word_index),
         .factor_word       (factor_word),
         .factor_done       (factor_done),
-        .saturated         (saturated)
+        .saturated         (saturated),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[3:2]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[3:2]),
+        .test_fold         (test_fold[3:2])
     );
 
     // FACTOR BUFFER AND STREAM
@@ -288,6 +352,7 @@ module kampen_ipu #(
         .clk                 (clk),
         .reset_n             (core_reset_n),
         .scan_en             (scan_en),
+        .scan_mode           (scan_mode),
         .factor_start        (factor_start),
         .factor_length       (factor_length),
         .factor_reintegrated (factor_reintegrated),
@@ -307,13 +372,22 @@ module kampen_ipu #(
         .stream_word         (stream_word),
         .stream_grant        (stream_grant),
         .read_data_0         (read_data_0),
-        .read_data_1         (read_data_1)
+        .read_data_1         (read_data_1),
+        .test_end            (test_end),
+        .writing             (factor_writing),
+        .test_clock_enable   (test_clock_enable),
+        .test_command        (test_command),
+        .test_flip           (test_flip[5:4]),
+        .test_flip_bit       (test_flip_bit),
+        .test_fail           (test_fail[5:4]),
+        .test_fold           (test_fold[5:4])
     );
 
     stream_master u_stream (
         .clk           (clk),
         .reset_n       (core_reset_n),
         .scan_en       (scan_en),
+        .scan_mode     (scan_mode),
         .slot_ready    (slot_ready),
         .slot_release  (slot_release),
         .stream_read   (stream_read),
@@ -325,7 +399,39 @@ module kampen_ipu #(
         .m_axis_tdata  (m_axis_tdata),
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tlast  (m_axis_tlast),
-        .m_axis_tready (m_axis_tready)
+        .m_axis_tready (m_axis_tready),
+        .test_end      (test_end)
+    );
+
+    // MEMORY TEST
+    // Macro numbers: 0 and 1 the sample RAMs, 2 and 3 the covariance RAMs, 4 and 5 the factor RAMs.
+    memory_test u_memory_test (
+        .clk               (clk),
+        .reset_n           (core_reset_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .test_start        (test_start),
+        .self_check        (self_check),
+        .busy              (test_busy),
+        .done              (test_done),
+        .starts            (test_starts),
+        .fail              (test_failed),
+        .fail_valid        (test_fail_valid),
+        .fail_macro        (test_fail_macro),
+        .fail_step         (test_fail_step),
+        .fail_address      (test_fail_address),
+        .fail_operation    (test_fail_operation),
+        .signature         (test_signature),
+        .cycles            (test_cycles),
+        .hold_empty        (hold_empty),
+        .imu_hold          (imu_hold),
+        .test_end          (test_end),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail),
+        .test_fold         (test_fold)
     );
 
     // FEATURE BUS
@@ -333,6 +439,7 @@ module kampen_ipu #(
         .clk            (clk),
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
+        .scan_mode      (scan_mode),
         .feat_in_valid  (feat_in_valid),
         .feat_in_data   (feat_in_data),
         .feat_out_valid (feat_out_valid),

@@ -5,6 +5,7 @@ module mac_array #(
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               scan_mode,
     input  logic               enable,
 
     input  logic               load_coefficients,
@@ -50,6 +51,7 @@ module mac_array #(
             .clk                (clk),
             .rst_n              (rst_n),
             .scan_en            (scan_en),
+            .scan_mode          (scan_mode),
             .enable             (enable),
             .load_coefficients  (load_coefficients),
             .increment_column   (increment_column),

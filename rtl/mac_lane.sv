@@ -5,6 +5,7 @@ module mac_lane
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               scan_mode,
     input  logic               enable,
 
     // coefficients of the next sample
@@ -56,6 +57,7 @@ module mac_lane
         .clk       (clk),
         .enable    (enable),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (gated_clk)
     );
 
@@ -63,6 +65,7 @@ module mac_lane
         .clk       (clk),
         .enable    (enable & load_coefficients),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (coefficient_clk)
     );
 
@@ -70,6 +73,7 @@ module mac_lane
         .clk       (clk),
         .enable    (enable & (|hold_load)),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (hold_clk)
     );
 
@@ -77,6 +81,7 @@ module mac_lane
         .clk       (clk),
         .enable    (enable & (capture_velocity | capture_position)),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (addend_clk)
     );
 
@@ -84,6 +89,7 @@ module mac_lane
         .clk       (clk),
         .enable    (enable & (tag_round[TAG_VELOCITY_END] | tag_round[TAG_ROTATION_END] | tag_accumulate[TAG_POSITION])),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (result_clk)
     );
 

@@ -5,6 +5,7 @@ module preintegrator #(
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               scan_mode,
 
     // samples
     input  logic               sample_read,
@@ -33,7 +34,15 @@ module preintegrator #(
     output logic [6:0]         factor_word_index,
     output logic [47:0]        factor_word,
     output logic               factor_done,
-    output logic               saturated
+    output logic               saturated,
+
+    // MEMORY TEST
+    input  logic               test_clock_enable,
+    input  logic [15:0]        test_command,
+    input  logic [1:0]         test_flip,
+    input  logic [5:0]         test_flip_bit,
+    output logic [1:0]         test_fail,
+    output logic [1:0][15:0]   test_fold
 );
 
     // EXPONENTIAL
@@ -47,6 +56,7 @@ module preintegrator #(
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
+        .scan_mode          (scan_mode),
         .sample_read        (sample_read),
         .sample_valid       (sample_valid),
         .gyro_corrected     (gyro_corrected),
@@ -73,6 +83,7 @@ module preintegrator #(
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
+        .scan_mode          (scan_mode),
         .sample_valid       (sample_valid),
         .window_first       (window_first),
         .velocity_increment (velocity_increment),
@@ -105,8 +116,6 @@ module preintegrator #(
     logic signed [23:0] position_result [0:2];
     logic [47:0]        read_data_0;
     logic [47:0]        read_data_1;
-    logic [47:0]        ram_read_data_0;
-    logic [47:0]        ram_read_data_1;
     logic               ram_enable_0;
     logic               ram_write_0;
     logic [7:0]         ram_address_0;
@@ -175,66 +184,47 @@ module preintegrator #(
     );
 
     // COVARIANCE RAMS
+    // Each wrapper holds its RAM's read register, which loads in the cycle after a read of that RAM and takes
+    // the RAM outputs straight.
     sram_256x48 u_cov_ram_0 (
-        .clk        (clk),
-        .enable     (ram_enable_0),
-        .write      (ram_write_0),
-        .address    (ram_address_0),
-        .write_data (ram_write_data_0),
-        .write_mask (ram_write_mask_0),
-        .read_data  (ram_read_data_0)
+        .clk               (clk),
+        .reset_n           (rst_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .enable            (ram_enable_0),
+        .write             (ram_write_0),
+        .read_request      (ram_enable_0 & ~ram_write_0),
+        .address           (ram_address_0),
+        .write_data        (ram_write_data_0),
+        .write_mask        (ram_write_mask_0),
+        .read_data         (read_data_0),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[0]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[0]),
+        .test_fold         (test_fold[0])
     );
 
     sram_256x48 u_cov_ram_1 (
-        .clk        (clk),
-        .enable     (ram_enable_1),
-        .write      (ram_write_1),
-        .address    (ram_address_1),
-        .write_data (ram_write_data_1),
-        .write_mask (ram_write_mask_1),
-        .read_data  (ram_read_data_1)
+        .clk               (clk),
+        .reset_n           (rst_n),
+        .scan_en           (scan_en),
+        .scan_mode         (scan_mode),
+        .enable            (ram_enable_1),
+        .write             (ram_write_1),
+        .read_request      (ram_enable_1 & ~ram_write_1),
+        .address           (ram_address_1),
+        .write_data        (ram_write_data_1),
+        .write_mask        (ram_write_mask_1),
+        .read_data         (read_data_1),
+        .test_clock_enable (test_clock_enable),
+        .test_command      (test_command),
+        .test_flip         (test_flip[1]),
+        .test_flip_bit     (test_flip_bit),
+        .test_fail         (test_fail[1]),
+        .test_fold         (test_fold[1])
     );
-
-    // read registers at the SRAM outputs
-    // COVARIANCE READ REGISTERS
-    // Each RAM holds its last read data until the next read, so its read register is clocked only in the
-    // cycle after a read of that RAM. It takes the RAM outputs straight, to keep the read path free.
-    logic read_done_0;
-    logic read_done_1;
-    logic read_clock_0;
-    logic read_clock_1;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_done_0 <= 1'b0;
-            read_done_1 <= 1'b0;
-        end else begin
-            read_done_0 <= ram_enable_0 & ~ram_write_0;
-            read_done_1 <= ram_enable_1 & ~ram_write_1;
-        end
-    end
-
-    clock_gate u_read_gate_0 (
-        .clk       (clk),
-        .enable    (read_done_0),
-        .scan_en   (scan_en),
-        .gated_clk (read_clock_0)
-    );
-
-    clock_gate u_read_gate_1 (
-        .clk       (clk),
-        .enable    (read_done_1),
-        .scan_en   (scan_en),
-        .gated_clk (read_clock_1)
-    );
-
-    always_ff @(posedge read_clock_0) begin
-        read_data_0 <= ram_read_data_0;
-    end
-
-    always_ff @(posedge read_clock_1) begin
-        read_data_1 <= ram_read_data_1;
-    end
 
     // MAC ARRAY
     logic lanes_saturated;
@@ -245,6 +235,7 @@ module preintegrator #(
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
+        .scan_mode          (scan_mode),
         .enable             (lanes_enable || load_coefficients),
         .load_coefficients  (load_coefficients),
         .increment          (increment),

@@ -5,6 +5,7 @@ module so3_exponential
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
+    input  logic               scan_mode,
 
     input  logic               sample_read,
     input  logic               sample_valid,
@@ -67,6 +68,7 @@ module so3_exponential
         .clk       (clk),
         .enable    (busy),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (gated_clk)
     );
 

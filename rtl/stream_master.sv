@@ -3,6 +3,7 @@ module stream_master (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        scan_en,
+    input  logic        scan_mode,
 
     // FACTOR WRITER
     input  logic [3:0]  slot_ready,
@@ -18,7 +19,10 @@ module stream_master (
     output logic [47:0] m_axis_tdata,
     output logic        m_axis_tvalid,
     output logic        m_axis_tlast,
-    input  logic        m_axis_tready
+    input  logic        m_axis_tready,
+
+    // MEMORY TEST
+    input  logic        test_end
 );
 
     localparam int FIFO_DEPTH = 5;
@@ -57,7 +61,10 @@ module stream_master (
             stage_one_valid <= 1'b0;
             stage_two_valid <= 1'b0;
         end else begin
-            if (stream_grant) begin
+            if (test_end) begin
+                read_word <= '0;
+                read_slot <= '0;
+            end else if (stream_grant) begin
                 if (read_word == LAST_WORD) begin
                     read_word <= '0;
                     read_slot <= read_slot + 2'd1;
@@ -90,6 +97,7 @@ module stream_master (
         .clk       (clk),
         .enable    (stage_two_valid | ~fifo_empty),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (data_clk)
     );
 

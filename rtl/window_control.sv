@@ -3,6 +3,7 @@ module window_control (
     input  logic              clk,
     input  logic              reset_n,
     input  logic              scan_en,
+    input  logic              scan_mode,
 
     // REGISTERS
     input  logic              live_enable,
@@ -45,7 +46,12 @@ module window_control (
     output logic [8:0]        factor_length,
     output logic              factor_reintegrated,
     output logic              factor_saturated,
-    output logic [31:0]       factor_end_sample
+    output logic [31:0]       factor_end_sample,
+
+    // MEMORY TEST
+    input  logic              testing,
+    input  logic              test_end,
+    output logic              live_open
 );
 
     typedef enum logic [2:0] {
@@ -61,7 +67,6 @@ module window_control (
     logic          first_pending;      // next issue is the first sample of the window
     logic [31:0]   next_sample;
     logic [8:0]    remaining;
-    logic          live_open;
     logic          reint_pending;
     logic          reint_running;
     logic          reint_packing;
@@ -128,7 +133,7 @@ module window_control (
     assign take = reint_pending & engine_quiet & ((state == WINDOW_IDLE) | (state == WINDOW_RUN));
     assign take_accept = take & (sample_write ? accept_written : accept_now);
     assign take_first = reint_end - 32'(reint_length) + 32'd1;
-    assign start_refused = reintegration_start & (reint_pending | reint_running);
+    assign start_refused = reintegration_start & (reint_pending | reint_running | testing);
 
     assign reintegration_rejected = start_refused | (take & ~take_accept);
     assign reintegrating = reint_pending | reint_running;
@@ -139,6 +144,7 @@ module window_control (
         .clk       (clk),
         .enable    (take),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (command_clock)
     );
 
@@ -160,7 +166,7 @@ module window_control (
         end else begin
             if (take) begin
                 reint_pending <= 1'b0;
-            end else if (reintegration_start & ~reint_running) begin
+            end else if (reintegration_start & ~reint_running & ~testing) begin
                 reint_pending <= 1'b1;
             end
 
@@ -187,15 +193,19 @@ module window_control (
 
     logic live_clock;
 
+    // The end of the memory test clears the live window state as a core reset does, so its clear opens the gate.
     clock_gate u_live_gate (
         .clk       (clk),
-        .enable    ((live_enable & ~live_open) | (state == FACTOR_PACK)),
+        .enable    ((live_enable & ~live_open) | (state == FACTOR_PACK) | test_end),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (live_clock)
     );
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            live_open <= 1'b0;
+        end else if (test_end) begin
             live_open <= 1'b0;
         end else if (live_enable & ~live_open) begin
             live_open <= 1'b1;
@@ -206,6 +216,8 @@ module window_control (
 
     always_ff @(posedge live_clock or negedge reset_n) begin
         if (!reset_n) begin
+            live_first <= '0;
+        end else if (test_end) begin
             live_first <= '0;
         end else if (live_enable & ~live_open) begin
             live_first <= sample_count + 32'(sample_write);
@@ -219,6 +231,13 @@ module window_control (
     // WINDOW STATE
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            state <= WINDOW_IDLE;
+            current_reint <= 1'b0;
+            first_pending <= 1'b0;
+            next_sample <= '0;
+            remaining <= '0;
+            factor_length <= '0;
+        end else if (test_end) begin
             state <= WINDOW_IDLE;
             current_reint <= 1'b0;
             first_pending <= 1'b0;
@@ -297,7 +316,7 @@ module window_control (
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             window_saturated <= 1'b0;
-        end else if (sample_read & first_pending) begin
+        end else if (test_end | (sample_read & first_pending)) begin
             window_saturated <= 1'b0;
         end else if (saturated) begin
             window_saturated <= 1'b1;
@@ -311,6 +330,7 @@ module window_control (
         .clk       (clk),
         .enable    (sample_read & first_pending),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (working_clock)
     );
 
@@ -325,6 +345,7 @@ module window_control (
         .clk       (clk),
         .enable    (take | reint_running),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (counter_clock)
     );
 
@@ -346,6 +367,7 @@ module window_control (
         .clk       (clk),
         .enable    ((factor_written & reint_packing) | window_done | (sample_read & first_pending) | sample_begin),
         .scan_en   (scan_en),
+        .scan_mode (scan_mode),
         .gated_clk (report_clock)
     );
 
@@ -397,6 +419,9 @@ module window_control (
     // ASSERTIONS
     factor_start_when_idle : assert property (@(posedge clk) disable iff (!reset_n)
         factor_start |-> engine_idle && slot_free);
+
+    no_reintegration_in_test : assert property (@(posedge clk) disable iff (!reset_n)
+        testing |-> !take && !reint_running && !sample_read);
 
     issue_only_on_request : assert property (@(posedge clk) disable iff (!reset_n)
         sample_read |-> sample_request && !$past(sample_read));

@@ -72,9 +72,12 @@ module kampen_ipu_xprop_tb;
     int unknown_edges = 0;
     int words_taken = 0;
     int imu_taken = 0;
+    int tests_done = 0;
+    int tests_running = 0;
+    logic [31:0] read_data;
 
     // Every clock gate's enable, which must be known on every clk edge once reset has acted
-    wire [35:0] gate_enables = {
+    wire [42:0] gate_enables = {
         dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_clock_gate.enable,
         dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_coefficient_gate.enable,
         dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_hold_gate.enable,
@@ -92,15 +95,9 @@ module kampen_ipu_xprop_tb;
         dut.u_preintegrator.u_mac_array.g_lane[2].u_lane.u_result_gate.enable,
         dut.u_preintegrator.u_exponential.u_clock_gate.enable,
         dut.u_preintegrator.u_delta_state.u_clock_gate.enable,
-        dut.u_preintegrator.u_read_gate_0.enable,
-        dut.u_preintegrator.u_read_gate_1.enable,
         dut.u_factor_writer.u_writer_gate.enable,
-        dut.u_factor_writer.u_read_gate_0.enable,
-        dut.u_factor_writer.u_read_gate_1.enable,
         dut.u_feature_pipe.u_stage_two_gate.enable,
         dut.u_ingress.u_hold_gate.enable,
-        dut.u_ingress.u_gyro_read_gate.enable,
-        dut.u_ingress.u_accel_read_gate.enable,
         dut.u_ingress.u_correction_gate.enable,
         dut.u_register_file.u_shadow_gate.enable,
         dut.u_register_file.u_pending_gate.enable,
@@ -110,7 +107,30 @@ module kampen_ipu_xprop_tb;
         dut.u_window_control.u_live_gate.enable,
         dut.u_window_control.u_working_gate.enable,
         dut.u_window_control.u_counter_gate.enable,
-        dut.u_window_control.u_report_gate.enable
+        dut.u_window_control.u_report_gate.enable,
+        dut.u_memory_test.u_clock_gate.enable,
+        dut.u_ingress.u_sample_ram_gyro.u_read_gate.enable,
+        dut.u_ingress.u_sample_ram_accel.u_read_gate.enable,
+        dut.u_preintegrator.u_cov_ram_0.u_read_gate.enable,
+        dut.u_preintegrator.u_cov_ram_1.u_read_gate.enable,
+        dut.u_factor_writer.u_factor_ram_0.u_read_gate.enable,
+        dut.u_factor_writer.u_factor_ram_1.u_read_gate.enable,
+        dut.u_ingress.u_sample_ram_gyro.u_collar.u_clock_gate.enable,
+        dut.u_ingress.u_sample_ram_accel.u_collar.u_clock_gate.enable,
+        dut.u_preintegrator.u_cov_ram_0.u_collar.u_clock_gate.enable,
+        dut.u_preintegrator.u_cov_ram_1.u_collar.u_clock_gate.enable,
+        dut.u_factor_writer.u_factor_ram_0.u_collar.u_clock_gate.enable,
+        dut.u_factor_writer.u_factor_ram_1.u_collar.u_clock_gate.enable
+    };
+
+    // The test enable of every SRAM, which hands the macro to its test port
+    wire [5:0] test_enables = {
+        dut.u_ingress.u_sample_ram_gyro.u_sram.A_BIST_EN,
+        dut.u_ingress.u_sample_ram_accel.u_sram.A_BIST_EN,
+        dut.u_preintegrator.u_cov_ram_0.u_sram.A_BIST_EN,
+        dut.u_preintegrator.u_cov_ram_1.u_sram.A_BIST_EN,
+        dut.u_factor_writer.u_factor_ram_0.u_sram.A_BIST_EN,
+        dut.u_factor_writer.u_factor_ram_1.u_sram.A_BIST_EN
     };
 
     always @(posedge clk) begin
@@ -120,6 +140,11 @@ module kampen_ipu_xprop_tb;
                 unknown_edges++;
                 if (unknown_edges <= 10)
                     $error("clk edge at %0.1f ns: clock gate enables %b", $realtime, gate_enables);
+            end
+            if ($isunknown(test_enables)) begin
+                unknown_edges++;
+                if (unknown_edges <= 10)
+                    $error("clk edge at %0.1f ns: SRAM test enables %b", $realtime, test_enables);
             end
             if ($isunknown({imu_ready, m_axis_tvalid, m_axis_tlast, feat_out_valid})) begin
                 unknown_edges++;
@@ -180,6 +205,7 @@ module kampen_ipu_xprop_tb;
             if (reg_ack === 1'b1 || !reg_req)
                 break;
         end
+        read_data = reg_rdata;
         reg_req = 1'b0;
         repeat (40) begin
             @(negedge reg_clk);
@@ -208,6 +234,27 @@ module kampen_ipu_xprop_tb;
         end
     endtask
 
+    // The memory test starts once the stream has drained, and is polled until it is done.
+    task automatic memory_test(input int abort_cycles);
+        int start;
+        register_access(1'b1, 8'h02, 32'h0);
+        repeat (4000) @(posedge clk);
+        register_access(1'b1, 8'h21, 32'h1 | (32'd3 << 1) | (32'd9 << 4) | (32'd40 << 10) | (32'd1 << 18));
+        register_access(1'b1, 8'h20, 32'h4D425354);
+        start = clk_edges;
+        while (clk_edges - start < abort_cycles) begin
+            register_access(1'b0, 8'h22, 32'd0);
+            if (read_data[1] === 1'b1) begin
+                tests_done++;
+                break;
+            end
+            repeat (100) @(posedge clk);
+        end
+        register_access(1'b0, 8'h04, 32'd0);
+        if (read_data[6] === 1'b1)
+            tests_running++;
+    endtask
+
     // SEQUENCE
     // The resets are driven high and then low, because a flop whose reset is
     // modelled on the reset edge would miss a reset that is low from time 0.
@@ -227,6 +274,12 @@ module kampen_ipu_xprop_tb;
         register_access(1'b1, 8'h07, 32'd4);
         register_access(1'b1, 8'h03, 32'h3);
         traffic(TRAFFIC_CYCLES);
+
+        // MEMORY TEST, THEN ONE ABORTED BY A CORE RESET IN MID-TEST
+        memory_test(10000);
+        register_access(1'b1, 8'h02, 32'h1);
+        traffic(TRAFFIC_CYCLES);
+        memory_test(1000);
 
         // CORE RESET IN MID-TRAFFIC
         #(3.1);
@@ -250,7 +303,8 @@ module kampen_ipu_xprop_tb;
 
         $display("%0d clk and %0d reg_clk edges checked, %0d samples and %0d stream words taken", clk_edges,
                  reg_clk_edges, imu_taken, words_taken);
-        if (unknown_edges != 0 || words_taken == 0 || imu_taken == 0)
+        $display("%0d memory test done, %0d cut by a core reset", tests_done, tests_running);
+        if (unknown_edges != 0 || words_taken == 0 || imu_taken == 0 || tests_done != 1 || tests_running != 1)
             $error("XPROP FAIL: %0d edges with an unknown control output or gate enable", unknown_edges);
         else
             $display("XPROP PASS");
