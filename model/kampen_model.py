@@ -585,6 +585,192 @@ class Core:
         return True
 
 
+# MEMORY TEST
+
+MEMTEST_COMMAND = 0x20
+MEMTEST_SELF_CHECK = 0x21
+MEMTEST_STATUS = 0x22
+MEMTEST_FAIL_LOCATION = 0x23
+MEMTEST_FAIL_OP = 0x24
+MEMTEST_SIGNATURE = 0x25
+MEMTEST_CYCLES = 0x26
+MEMTEST_KEY = 0x4D425354
+
+MACROS = 6
+MACRO_WORDS = 256
+MACRO_BITS = 48
+WORD_MASK = (1 << MACRO_BITS) - 1
+MEMTEST_OPERATIONS = 5888
+MISR_SEED = 0xFFFFFFFF
+MISR_POLYNOMIAL = 0x04C11DB7
+
+WRITE = 0b01
+READ = 0b10
+MASK_ALL = 0b00
+MASK_NOT_CHECKER = 0b01
+MASK_CHECKER = 0b10
+
+# (step, checkerboard, descending, operations at each address as (kind, value))
+MARCH_ELEMENTS = (
+    ((WRITE, 0),),
+    ((READ, 0), (WRITE, 1)),
+    ((READ, 1), (WRITE, 0)),
+    ((READ, 0), (WRITE, 1)),
+    ((READ, 1), (WRITE, 0)),
+    ((READ, 0),),
+)
+DESCENDING_ELEMENTS = (3, 4)
+
+
+@dataclass(frozen=True)
+class MemoryOperation:
+    number: int
+    step: int
+    address: int
+    kind: int
+    value: int
+    checker: int
+    mask: int
+
+    def command(self):
+        return (self.address | self.kind << 8 | self.value << 10 | self.checker << 11
+                | self.mask << 12)
+
+
+def checkerboard(address):
+    # bit i is a[0] xor i[0]
+    return 0xAAAAAAAAAAAA if address & 1 == 0 else 0x555555555555
+
+
+def march_data(address, value, checker):
+    background = checkerboard(address) if checker else 0
+    return background ^ (WORD_MASK if value else 0)
+
+
+def mask_bits(address, mask):
+    return {MASK_ALL: WORD_MASK, MASK_NOT_CHECKER: checkerboard(address) ^ WORD_MASK,
+            MASK_CHECKER: checkerboard(address)}[mask]
+
+
+def memory_test_operations():
+    operations = []
+
+    def add(step, address, kind, value, checker, mask=MASK_ALL):
+        operations.append(MemoryOperation(len(operations), step, address, kind, value, checker, mask))
+
+    for checker in (0, 1):
+        for element, accesses in enumerate(MARCH_ELEMENTS):
+            step = 6 * checker + element
+            order = range(MACRO_WORDS - 1, -1, -1) if element in DESCENDING_ELEMENTS else range(MACRO_WORDS)
+            for address in order:
+                for kind, value in accesses:
+                    add(step, address, kind, value, checker)
+
+    # bit-mask step, from the checkerboard that step 11 read
+    for address in range(MACRO_WORDS):
+        add(12, address, WRITE, 1, 0, MASK_NOT_CHECKER)
+        add(12, address, WRITE, 0, 0, MASK_CHECKER)
+        add(12, address, READ, 1, 1)
+    return operations
+
+
+def expected_read(operation):
+    return march_data(operation.address, operation.value, operation.checker)
+
+
+class Macro:
+    """256 x 48 array. stuck holds (address, bit, value) cell faults and
+    mask_stuck (bit, value) faults of the bit-mask input."""
+
+    def __init__(self, stuck=(), mask_stuck=()):
+        self.words = [0] * MACRO_WORDS
+        self.stuck = tuple(stuck)
+        self.mask_stuck = tuple(mask_stuck)
+
+    def write(self, address, data, mask):
+        for bit, value in self.mask_stuck:
+            mask = mask & ~(1 << bit) | value << bit
+        word = (self.words[address] & ~mask) | (data & mask)
+        for stuck_address, bit, value in self.stuck:
+            if stuck_address == address:
+                word = word & ~(1 << bit) | value << bit
+        self.words[address] = word & WORD_MASK
+
+    def read(self, address):
+        return self.words[address]
+
+
+def fold(word):
+    return (word ^ word >> 16 ^ word >> 32) & 0xFFFF
+
+
+def misr_step(state, word):
+    feedback = MISR_POLYNOMIAL if state >> 31 else 0
+    return ((state << 1) & 0xFFFFFFFF) ^ feedback ^ word
+
+
+@dataclass
+class MemoryTestResult:
+    command_misr: int
+    read_misr: int
+    signature: int
+    fail_bits: int
+    first_failure: tuple = None    # (macro, address, step, operation number)
+
+    @property
+    def failed(self):
+        return self.fail_bits != 0
+
+
+def run_memory_test(self_check=None, macros=None, operations=None):
+    """The test on six macros. self_check is (macro, bit, address, step)."""
+    macros = macros or [Macro() for _ in range(MACROS)]
+    command_misr = MISR_SEED
+    read_misr = MISR_SEED
+    fail_bits = 0
+    first_failure = None
+    for operation in operations or memory_test_operations():
+        command_misr = misr_step(command_misr, operation.command())
+        address = operation.address
+        if operation.kind == WRITE:
+            data = march_data(address, operation.value, operation.checker)
+            for macro in macros:
+                macro.write(address, data, mask_bits(address, operation.mask))
+            continue
+
+        words = [macro.read(address) for macro in macros]
+        folds = [fold(word) for word in words]
+        read_misr = misr_step(read_misr, (folds[1] ^ folds[3] ^ folds[5]) << 16
+                              | folds[0] ^ folds[2] ^ folds[4])
+        failing = 0
+        for number, word in enumerate(words):
+            expected = expected_read(operation)
+            if self_check is not None:
+                check_macro, check_bit, check_address, check_step = self_check
+                if (number == check_macro and check_bit < MACRO_BITS and address == check_address
+                        and operation.step == check_step):
+                    expected ^= 1 << check_bit
+            if word != expected:
+                failing |= 1 << number
+        if failing and first_failure is None:
+            lowest = (failing & -failing).bit_length() - 1
+            first_failure = (lowest, address, operation.step, operation.number)
+        fail_bits |= failing
+    return MemoryTestResult(command_misr, read_misr, command_misr ^ read_misr, fail_bits, first_failure)
+
+
+def memory_test_signature():
+    return run_memory_test().signature
+
+
+def memory_test_first_failure(macro, bit, address, step):
+    return run_memory_test(self_check=(macro, bit, address, step)).first_failure
+
+
+def self_check_register(macro, bit, address, step, enable=1):
+    return enable | macro << 1 | bit << 4 | address << 10 | step << 18
+
+
 # STIMULUS FILES
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -793,7 +979,23 @@ def main(argv=None):
     parser.add_argument("--words", action="store_true", help="stream words and their entries")
     parser.add_argument("--passes", action="store_true", help="also T and the whole S in the dump")
     parser.add_argument("--hex", action="store_true", help="values as 24-bit hex")
+    parser.add_argument("--memory-test", action="store_true", help="signature and first failure")
+    parser.add_argument("--self-check", help="MACRO,BIT,ADDRESS,STEP of the memory test's self-check")
     args = parser.parse_args(argv)
+    if args.memory_test:
+        self_check = None
+        if args.self_check:
+            self_check = tuple(int(part, 0) for part in args.self_check.split(","))
+        result = run_memory_test(self_check)
+        sys.stdout.write(f"command MISR {result.command_misr:#010x} read MISR {result.read_misr:#010x} "
+                         f"signature {result.signature:#010x}\n")
+        sys.stdout.write(f"fail bits {result.fail_bits:#04x}")
+        if result.first_failure:
+            macro, address, step, number = result.first_failure
+            sys.stdout.write(f", first failure macro {macro} address {address} step {step} "
+                             f"operation {number}")
+        sys.stdout.write("\n")
+        return 0
     if args.scenario is None:
         parser.error("give --scenario, one of " + ", ".join(sorted(SCENARIOS)))
 

@@ -1,9 +1,11 @@
 import contextlib
+import dataclasses
 import functools
 import io
 import math
 import os
 import random
+import re
 import unittest
 
 import kampen_model as model
@@ -769,6 +771,157 @@ class Vectors(unittest.TestCase):
         self.assertEqual(len(files["factors_corners.hex"].splitlines()), 1 + 92 * len(windows))
         self.assertEqual(len(files["params_corners.hex"].splitlines()), 1 + 15 * len(windows))
         self.assertLessEqual(sum(len(words) for _, _, words in windows), 64)
+
+
+# MEMORY TEST
+
+TESTBENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "kampen_ipu_tb.sv")
+
+
+def testbench_constants():
+    with open(TESTBENCH) as stream:
+        text = stream.read()
+    signature = re.search(r"MEMTEST_HEALTHY_SIGNATURE\s*=\s*32'h([0-9A-Fa-f_]+)", text)
+    table = re.search(r"SELF_CHECK_CASES\s*\[[^\]]*\]\s*=\s*'\{(.*?)\};", text, re.S)
+    cases = [tuple(int(value) for value in re.findall(r"\d+'d(\d+)", row))
+             for row in re.findall(r"'\{([^{}]*)\}", table.group(1))] if table else []
+    return (int(signature.group(1).replace("_", ""), 16) if signature else None), cases
+
+
+class MemoryTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.operations = model.memory_test_operations()
+        cls.healthy = model.run_memory_test()
+
+    def test_operation_count_and_steps(self):
+        self.assertEqual(len(self.operations), model.MEMTEST_OPERATIONS)
+        counts = [0] * 13
+        for operation in self.operations:
+            counts[operation.step] += 1
+        self.assertEqual(counts, [256, 512, 512, 512, 512, 256] * 2 + [768])
+        self.assertEqual([operation.number for operation in self.operations], list(range(5888)))
+        steps = [operation.step for operation in self.operations]
+        self.assertEqual(steps, sorted(steps))
+        self.assertEqual(sum(operation.kind == model.READ for operation in self.operations), 2816)
+
+    def test_address_order(self):
+        for step in range(13):
+            addresses = list(dict.fromkeys(operation.address for operation in self.operations
+                                           if operation.step == step))
+            expected = list(range(255, -1, -1)) if step % 6 in (3, 4) else list(range(256))
+            self.assertEqual(addresses, expected, f"step {step}")
+
+    def test_command_words(self):
+        first = {operation.step: operation for operation in reversed(self.operations)}
+        self.assertEqual(first[0].command(), 0x0100)
+        self.assertEqual(first[1].command(), 0x0200)
+        self.assertEqual(self.operations[257].command(), 0x0500)
+        self.assertEqual(first[3].command(), 0x02FF)
+        self.assertEqual(first[4].command(), 0x06FF)
+        self.assertEqual(first[6].command(), 0x0900)
+        self.assertEqual(first[8].command(), 0x0E00)
+        mask_step = [operation.command() for operation in self.operations if operation.step == 12]
+        self.assertEqual(mask_step[:6], [0x1500, 0x2100, 0x0E00, 0x1501, 0x2101, 0x0E01])
+        self.assertEqual(first[12].number, 5120)
+
+    def test_march_data(self):
+        self.assertEqual(model.march_data(0, 0, 0), 0)
+        self.assertEqual(model.march_data(7, 1, 0), (1 << 48) - 1)
+        self.assertEqual(model.march_data(0, 0, 1), 0xAAAAAAAAAAAA)
+        self.assertEqual(model.march_data(1, 0, 1), 0x555555555555)
+        self.assertEqual(model.march_data(2, 1, 1), 0x555555555555)
+        self.assertEqual(model.fold(0xAAAAAAAAAAAA), 0xAAAA)
+        self.assertEqual(model.fold(0x000100020004), 0x0007)
+
+    def test_misr_step(self):
+        self.assertEqual(model.misr_step(0x80000000, 0), 0x04C11DB7)
+        self.assertEqual(model.misr_step(0x00000001, 0x10), 0x00000012)
+        self.assertEqual(model.misr_step(0xFFFFFFFF, 0), 0xFB3EE249)
+
+    def test_healthy_memories_pass(self):
+        self.assertFalse(self.healthy.failed)
+        self.assertIsNone(self.healthy.first_failure)
+        self.assertEqual(self.healthy.signature, self.healthy.command_misr ^ self.healthy.read_misr)
+
+    def test_mask_step_reads_the_inverted_checkerboard(self):
+        macro = model.Macro()
+        model.run_memory_test(macros=[macro] + [model.Macro() for _ in range(5)])
+        for address in range(256):
+            self.assertEqual(macro.read(address), model.checkerboard(address) ^ model.WORD_MASK)
+
+    def test_self_check_fails_at_the_chosen_read(self):
+        # operation numbers as the specification states them
+        first_read = {1: lambda a: 256 + 2 * a, 3: lambda a: 1280 + 2 * (255 - a),
+                      9: lambda a: 3840 + 2 * (255 - a), 12: lambda a: 5120 + 3 * a + 2}
+        cases = ((0, 0, 0, 1), (5, 47, 255, 3), (2, 20, 128, 9), (4, 33, 77, 12), (1, 5, 0, 12),
+                 (3, 9, 255, 1))
+        for macro, bit, address, step in cases:
+            result = model.run_memory_test(self_check=(macro, bit, address, step))
+            self.assertEqual(result.fail_bits, 1 << macro)
+            self.assertEqual(result.first_failure, (macro, address, step, first_read[step](address)))
+            self.assertEqual(result.signature, self.healthy.signature)
+        for step in (2, 4, 5, 7, 8, 10, 11):
+            number = model.memory_test_first_failure(1, 2, 3, step)[3]
+            operation = self.operations[number]
+            self.assertEqual((operation.step, operation.address, operation.kind), (step, 3, model.READ))
+
+    def test_self_check_out_of_range_inverts_nothing(self):
+        for macro, bit, step in ((6, 3, 1), (7, 3, 1), (1, 48, 1), (1, 63, 1), (1, 3, 0), (1, 3, 6),
+                                 (1, 3, 13), (1, 3, 15)):
+            result = model.run_memory_test(self_check=(macro, bit, 9, step))
+            self.assertFalse(result.failed)
+
+    def test_self_check_register(self):
+        self.assertEqual(model.self_check_register(5, 47, 255, 12), 0x33FEFB)
+        self.assertEqual(model.self_check_register(0, 0, 0, 0, enable=0), 0)
+
+    def test_cell_faults_are_found(self):
+        for macro, address, bit, value in ((0, 0, 0, 0), (3, 200, 47, 1), (5, 17, 24, 0)):
+            macros = [model.Macro() for _ in range(6)]
+            macros[macro] = model.Macro(stuck=((address, bit, value),))
+            result = model.run_memory_test(macros=macros)
+            self.assertEqual(result.fail_bits, 1 << macro)
+            self.assertEqual(result.first_failure[:2], (macro, address))
+            self.assertNotEqual(result.signature, self.healthy.signature)
+
+    def test_mask_faults_are_found(self):
+        # a mask bit stuck at 1 shows only in the mask step
+        for stuck, step in (((5, 0), 2), ((5, 1), 12), ((40, 1), 12)):
+            macros = [model.Macro() for _ in range(6)]
+            macros[2] = model.Macro(mask_stuck=(stuck,))
+            result = model.run_memory_test(macros=macros)
+            self.assertEqual(result.fail_bits, 1 << 2)
+            self.assertEqual(result.first_failure[2], step)
+
+    def test_signature_sees_a_wrong_sequence(self):
+        def changed(operation, **fields):
+            return dataclasses.replace(operation, **fields)
+
+        # the fourth element upward, and the solid background in both passes
+        upward = []
+        for operation in self.operations:
+            if operation.step == 3:
+                operation = changed(operation, address=255 - operation.address)
+            upward.append(operation)
+        solid = [changed(operation, checker=0) if 6 <= operation.step < 12 else operation
+                 for operation in self.operations]
+        for operations in (upward, solid, self.operations[:5120]):
+            result = model.run_memory_test(operations=operations)
+            self.assertFalse(result.failed)
+            self.assertNotEqual(result.signature, self.healthy.signature)
+
+    def test_testbench_constants(self):
+        signature, cases = testbench_constants()
+        self.assertEqual(signature, model.memory_test_signature())
+        self.assertEqual(len(cases), model.MACROS)
+        self.assertEqual(sorted(case[0] for case in cases), list(range(model.MACROS)))
+        self.assertEqual(len({case[1] for case in cases}), len(cases))
+        self.assertEqual(len({case[2] for case in cases}), len(cases))
+        self.assertGreaterEqual(len({case[3] for case in cases}), 5)
+        for macro, bit, address, step, number in cases:
+            self.assertEqual(model.memory_test_first_failure(macro, bit, address, step),
+                             (macro, address, step, number))
 
 
 if __name__ == "__main__":

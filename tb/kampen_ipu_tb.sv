@@ -38,6 +38,44 @@ module kampen_ipu_tb;
     localparam int          RACE_ATTEMPTS       = 24;
     localparam int          RACE_LEAD           = 15;    // middle of the sweep, in cycles before the first stream word
 
+    // MEMORY TEST
+    localparam logic [7:0]  ADDR_MEMTEST_COMMAND    = 8'h20;
+    localparam logic [7:0]  ADDR_MEMTEST_SELF_CHECK = 8'h21;
+    localparam logic [7:0]  ADDR_MEMTEST_STATUS     = 8'h22;
+    localparam logic [7:0]  ADDR_MEMTEST_LOCATION   = 8'h23;
+    localparam logic [7:0]  ADDR_MEMTEST_FAIL_OP    = 8'h24;
+    localparam logic [7:0]  ADDR_MEMTEST_SIGNATURE  = 8'h25;
+    localparam logic [7:0]  ADDR_MEMTEST_CYCLES     = 8'h26;
+
+    localparam logic [31:0] MEMTEST_KEY          = 32'h4D425354;
+    localparam logic [31:0] STATUS_TEST_REFUSED  = 32'h20;
+    localparam logic [31:0] STATUS_TESTING       = 32'h40;
+    localparam int          MEMTEST_OPERATIONS   = 5888;
+    localparam int          MEMTEST_CYCLE_LIMIT  = 8000;
+    localparam int          MEMTEST_DATA_BASE    = 1024;    // model factors after a test, in expected_words
+
+    // memory_test_signature() in model/kampen_model.py
+    localparam logic [31:0] MEMTEST_HEALTHY_SIGNATURE = 32'hA44E0E29;
+
+    typedef struct packed {
+        logic [2:0]  macro;
+        logic [5:0]  bit_number;
+        logic [7:0]  address;
+        logic [3:0]  step;
+        logic [12:0] operation;
+    } self_check_t;
+
+    // Operation of the first failure from memory_test_first_failure(macro, bit, address, step) in
+    // model/kampen_model.py
+    localparam self_check_t SELF_CHECK_CASES [0:5] = '{
+        '{3'd0, 6'd0, 8'd0, 4'd1, 13'd256},
+        '{3'd1, 6'd47, 8'd255, 4'd3, 13'd1280},
+        '{3'd2, 6'd13, 8'd90, 4'd5, 13'd2394},
+        '{3'd3, 6'd30, 8'd165, 4'd9, 13'd4020},
+        '{3'd4, 6'd1, 8'd1, 4'd12, 13'd5125},
+        '{3'd5, 6'd46, 8'd254, 4'd10, 13'd4354}
+    };
+
     // PORTS
     logic         clk = 1'b0;
     logic         rst_n = 1'b1;
@@ -364,6 +402,15 @@ module kampen_ipu_tb;
     bit          expect_any = 1'b0;       // framing checks only
     bit          expect_model_header = 1'b1;
     string       stream_phase = "";
+
+    // Factors expected from factor plan_first on in the memory-test phases: header
+    // fields and the number of the model's factor in the windows scenario.
+    int          plan_first = 0;
+    int          plan_count = 0;
+    int          plan_length [0:15];
+    bit          plan_reintegrated [0:15];
+    int          plan_last_sample [0:15];
+    int          plan_data_factor [0:15];
     int          race_first_factor = 0;
     int          race_end [0:63];         // end sample of each factor of the LIVE_ENABLE race
 
@@ -376,6 +423,7 @@ module kampen_ipu_tb;
     endfunction
 
     function automatic void set_expectation(input int factor_number);
+        int plan_index;
         expect_known = 1'b1;
         expect_any = 1'b0;
         expect_saturated = -1;
@@ -383,6 +431,18 @@ module kampen_ipu_tb;
         expect_data_base = 0;
         expect_reintegrated = 1'b0;
         expect_model_header = test_name != "reset_core" && test_name != "reset_reg";
+        if (stream_phase == "memtest") begin
+            plan_index = factor_number - plan_first;
+            expect_known = plan_index >= 0 && plan_index < plan_count;
+            expect_length = plan_length[plan_index % 16];
+            expect_reintegrated = plan_reintegrated[plan_index % 16];
+            expect_last_sample = plan_last_sample[plan_index % 16];
+            expect_data_base = MEMTEST_DATA_BASE;
+            expect_data_factor = plan_data_factor[plan_index % 16];
+            expect_saturated = 0;
+            expect_model_header = 1'b0;
+            return;
+        end
         case (test_name)
             "workload": begin
                 expect_length = factor_number == 4 ? 256 : 64;
@@ -614,6 +674,75 @@ module kampen_ipu_tb;
     task automatic wait_cycles(input int count);
         repeat (count) @(negedge clk);
     endtask
+
+    function automatic void plan_start();
+        stream_phase = "memtest";
+        plan_first = stream_factors;
+        plan_count = 0;
+    endfunction
+
+    function automatic void plan_factor(input int length, input bit reintegrated, input int last_sample,
+                                        input int data_factor);
+        plan_length[plan_count % 16] = length;
+        plan_reintegrated[plan_count % 16] = reintegrated;
+        plan_last_sample[plan_count % 16] = last_sample;
+        plan_data_factor[plan_count % 16] = data_factor;
+        plan_count++;
+    endfunction
+
+    task automatic wait_stream_idle(input int cycle_limit);
+        int start;
+        start = clk_cycle;
+        while (m_axis_tvalid !== 1'b0 || stream_word != 0) begin
+            @(negedge clk);
+            if (clk_cycle - start > cycle_limit) begin
+                fail($sformatf("the stream is still busy after %0d cycles", cycle_limit));
+                return;
+            end
+        end
+    endtask
+
+    // MEMORY TEST MONITORS
+    int          ready_low_count = 0;     // runs of over 100 cycles with imu_ready low, the last 16 kept
+    int          ready_low_firsts [0:15];
+    int          ready_low_lasts [0:15];
+    int          ready_low_first = 0;
+    bit          ready_low_open = 1'b0;
+    int          imu_transfer_cycle = -1;
+    bit          stream_quiet = 1'b0;
+    int          tlast_count = 0;
+    logic [47:0] tlast_words [0:255];
+    logic [31:0] memtest_before [0:4];
+    int          memtest_starts = 0;
+
+    always @(negedge rst_n)
+        memtest_starts = 0;
+
+    always @(negedge clk) begin
+        if (rst_n && imu_ready === 1'b0) begin
+            if (!ready_low_open)
+                ready_low_first = clk_cycle;
+            ready_low_open = 1'b1;
+        end else if (ready_low_open) begin
+            ready_low_open = 1'b0;
+            if (clk_cycle - ready_low_first > 100) begin
+                ready_low_firsts[ready_low_count % 16] = ready_low_first;
+                ready_low_lasts[ready_low_count % 16] = clk_cycle - 1;
+                ready_low_count++;
+            end
+        end
+        if (checks_enabled && stream_quiet && m_axis_tvalid !== 1'b0)
+            fail("m_axis_tvalid is not low while the memory test runs");
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && imu_valid && imu_ready === 1'b1)
+            imu_transfer_cycle = clk_cycle;
+        if (rst_n && m_axis_tvalid === 1'b1 && m_axis_tready && m_axis_tlast === 1'b1) begin
+            tlast_words[tlast_count % 256] = m_axis_tdata;
+            tlast_count++;
+        end
+    end
 
     // REGISTER MODEL
     logic [31:0] register_expected [0:31];
@@ -1675,6 +1804,702 @@ module kampen_ipu_tb;
         register_expect(ADDR_SAMPLE_COUNT, 4, "sample count after the short scenario");
     endtask
 
+    // MEMORY TEST
+
+    function automatic logic [31:0] self_check_word(input int macro, input int bit_number, input int address,
+                                                    input int step, input bit enable);
+        return {10'd0, step[3:0], address[7:0], bit_number[5:0], macro[2:0], enable};
+    endfunction
+
+    // STARTS counts the accepted starts since the last core reset.
+    function automatic logic [31:0] memtest_status_word(input bit busy, input bit done, input bit idle,
+                                                        input logic [5:0] fail_bits);
+        return {12'd0, memtest_starts[3:0], 2'd0, fail_bits, 4'd0, idle, |fail_bits, done, busy};
+    endfunction
+
+    // An accepted start clears the last result and shows BUSY and TESTING in
+    // the next accesses.
+    task automatic memory_test_start(output int start_cycle);
+        logic [31:0] data;
+        register_read(ADDR_MEMTEST_STATUS, data);
+        if (data[3:0] !== 4'b1000 && data[3:0] !== 4'b1010 && data[3:0] !== 4'b1110)
+            fail($sformatf("MEMTEST_STATUS is %h before a memory-test start, IDLE without BUSY expected", data));
+        register_write(ADDR_MEMTEST_COMMAND, MEMTEST_KEY);
+        start_cycle = register_ack_cycle;
+        memtest_starts++;
+        stream_quiet = 1'b1;
+        register_expect(ADDR_MEMTEST_STATUS, memtest_status_word(1'b1, 1'b0, 1'b0, 6'd0),
+                        "MEMTEST_STATUS after a start");
+        register_read(ADDR_STATUS, data);
+        if ((data & (STATUS_TESTING | STATUS_TEST_REFUSED)) !== STATUS_TESTING)
+            fail($sformatf("STATUS is %h after a memory-test start, TESTING expected", data));
+        register_read(ADDR_MEMTEST_LOCATION, data);
+        if (data[31] !== 1'b0)
+            fail($sformatf("MEMTEST_FAIL_LOCATION is %h after a start, VALID clear expected", data));
+        register_expect(ADDR_MEMTEST_SIGNATURE, 32'd0, "MEMTEST_SIGNATURE after a start");
+    endtask
+
+    // Polls MEMTEST_STATUS until DONE. done_cycle is the acknowledge of that read.
+    task automatic memory_test_wait(input int start_cycle, output logic [31:0] status, output int done_cycle);
+        forever begin
+            register_read(ADDR_MEMTEST_STATUS, status);
+            if (status[1] === 1'b1)
+                break;
+            if (status[3:0] !== 4'b0001 && status[3:0] !== 4'b0101)
+                fail($sformatf("MEMTEST_STATUS reads %h while the test runs, BUSY without IDLE expected", status));
+            if (clk_cycle - start_cycle > MEMTEST_CYCLE_LIMIT + 2000) begin
+                fail($sformatf("the memory test has not ended %0d cycles after its start", clk_cycle - start_cycle));
+                break;
+            end
+        end
+        done_cycle = register_ack_cycle;
+        if (status[0] !== 1'b0)
+            fail($sformatf("MEMTEST_STATUS reads %h, BUSY with DONE", status));
+        stream_quiet = 1'b0;
+
+        // The end of the test restarts the factor sequence numbers.
+        if (stream_word != 0)
+            fail("a factor was cut by the memory test");
+        stream_factors = 0;
+    endtask
+
+    // Fail bits, first failure and signature of the finished test, and
+    // TESTING low. A macro number of -1 expects no failure.
+    task automatic memory_test_result(input int macro, input int address, input int step, input int operation,
+                                      input string what);
+        logic [5:0]  fail_bits;
+        logic [31:0] data;
+        fail_bits = macro >= 0 ? 6'(1 << macro) : 6'd0;
+        register_expect(ADDR_MEMTEST_STATUS, memtest_status_word(1'b0, 1'b1, 1'b1, fail_bits), what);
+        if (macro >= 0) begin
+            register_expect(ADDR_MEMTEST_LOCATION, {1'b1, 16'd0, macro[2:0], step[3:0], address[7:0]}, what);
+            register_expect(ADDR_MEMTEST_FAIL_OP, 32'(operation), what);
+        end else begin
+            register_read(ADDR_MEMTEST_LOCATION, data);
+            if (data[31] !== 1'b0)
+                fail($sformatf("%s: MEMTEST_FAIL_LOCATION reads %h, VALID clear expected", what, data));
+        end
+        register_expect(ADDR_MEMTEST_SIGNATURE, MEMTEST_HEALTHY_SIGNATURE, what);
+        register_read(ADDR_STATUS, data);
+        if (data[6] !== 1'b0)
+            fail($sformatf("%s: STATUS reads %h after the test, TESTING clear expected", what, data));
+    endtask
+
+    // MEMTEST_CYCLES counts the cycles with BUSY, from the cycle after the
+    // start to the test's last cycle, and imu_ready is low in exactly these
+    // cycles. With samples offered in every cycle, imu_ready is also low in
+    // the cycle of the start when a sample was taken just before it, and a
+    // sample taken in the cycle of the start adds one cycle to the test.
+    task automatic memory_test_cycles(input int start_cycle, input int done_cycle, input bit samples_offered,
+                                      output int cycles, output int rise_cycle, output bit waited);
+        logic [31:0] data;
+        int          first;
+        int          last;
+        register_read(ADDR_MEMTEST_CYCLES, data);
+        cycles = int'(data);
+        first = -1;
+        last = -1;
+        for (int index = 0; index < 16 && index < ready_low_count; index++) begin
+            if (ready_low_firsts[(ready_low_count - 1 - index) % 16] <= start_cycle) begin
+                first = ready_low_firsts[(ready_low_count - 1 - index) % 16];
+                last = ready_low_lasts[(ready_low_count - 1 - index) % 16];
+                break;
+            end
+        end
+        rise_cycle = last + 1;
+        waited = samples_offered && cycles == last - first + 1;
+        if (last < start_cycle || last > done_cycle)
+            fail($sformatf("imu_ready was low from cycle %0d to %0d, which does not span the test (start %0d, done %0d)",
+                           first, last, start_cycle, done_cycle));
+        else if (cycles != last - first + 1 && !(samples_offered && cycles == last - first))
+            fail($sformatf("MEMTEST_CYCLES reads %0d, but imu_ready was low for %0d cycles", cycles,
+                           last - first + 1));
+        if (cycles < MEMTEST_OPERATIONS || cycles > MEMTEST_CYCLE_LIMIT)
+            fail($sformatf("MEMTEST_CYCLES reads %0d, outside %0d to %0d", cycles, MEMTEST_OPERATIONS,
+                           MEMTEST_CYCLE_LIMIT));
+    endtask
+
+    // A whole test on healthy memories.
+    task automatic memory_test_healthy(input string what);
+        logic [31:0] status;
+        int          start_cycle;
+        int          done_cycle;
+        memory_test_start(start_cycle);
+        memory_test_wait(start_cycle, status, done_cycle);
+        memory_test_result(-1, 0, 0, 0, what);
+    endtask
+
+    task automatic memory_test_snapshot();
+        for (int index = 0; index < 5; index++)
+            register_read(ADDR_MEMTEST_STATUS + index[7:0], memtest_before[index]);
+    endtask
+
+    // A refused start sets TEST_REFUSED and changes no memory-test register
+    // from the last snapshot. status_bits are STATUS bits that the refusal's
+    // cause must show.
+    task automatic memory_test_refused(input logic [31:0] status_bits, input string what);
+        logic [31:0] data;
+        register_write(ADDR_MEMTEST_COMMAND, MEMTEST_KEY);
+        register_read(ADDR_STATUS, data);
+        if ((data & (STATUS_TEST_REFUSED | STATUS_TESTING)) !== STATUS_TEST_REFUSED)
+            fail($sformatf("%s: STATUS is %h after a start, TEST_REFUSED expected", what, data));
+        if ((data & status_bits) !== status_bits)
+            fail($sformatf("%s: STATUS is %h, bits %h expected", what, data, status_bits));
+
+        // IDLE follows the integration path, which stays busy here.
+        for (int index = 0; index < 5; index++) begin
+            register_read(ADDR_MEMTEST_STATUS + index[7:0], data);
+            if (index == 0 && data[3] !== 1'b0)
+                fail($sformatf("%s: MEMTEST_STATUS reads %h after a refused start, IDLE clear expected", what, data));
+            if (index == 0)
+                data[3] = memtest_before[0][3];
+            if (data !== memtest_before[index])
+                fail($sformatf("%s: register %h reads %h after a refused start, %h before", what,
+                               ADDR_MEMTEST_STATUS + index[7:0], data, memtest_before[index]));
+        end
+        register_write(ADDR_STATUS, STATUS_TEST_REFUSED);
+        register_read(ADDR_STATUS, data);
+        if (data[5] !== 1'b0)
+            fail($sformatf("%s: STATUS is %h after clearing TEST_REFUSED", what, data));
+    endtask
+
+    task automatic reintegration_rejected(input int sample_end, input int length, input string what);
+        logic [31:0] status;
+        register_write(ADDR_REINT_END, sample_end);
+        register_write(ADDR_REINT_LENGTH, length);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        wait_reintegration_taken(status);
+        if (status[0] !== 1'b1)
+            fail($sformatf("%s: STATUS is %h, REJECTED expected", what, status));
+        register_write(ADDR_STATUS, STATUS_REJECTED);
+    endtask
+
+    // Registers, a healthy test with its cycle figure, a start and a
+    // reintegration command while it runs, then the self-check on each macro.
+    task automatic test_memory_registers();
+        logic [31:0] data;
+        logic [31:0] status;
+        int          start_cycle;
+        int          done_cycle;
+        int          cycles;
+        int          healthy_cycles;
+        int          rise_cycle;
+        bit          waited;
+        self_check_t check;
+
+        // RESET VALUES AND ACCESS
+        for (int address = ADDR_MEMTEST_COMMAND; address <= ADDR_MEMTEST_CYCLES; address++)
+            register_expect(address[7:0], address == ADDR_MEMTEST_STATUS ? 32'h8 : 32'd0,
+                            "memory-test register after reset");
+        register_write(ADDR_MEMTEST_SELF_CHECK, 32'hFFFFFFFF);
+        register_expect(ADDR_MEMTEST_SELF_CHECK, 32'h003FFFFF, "MEMTEST_SELF_CHECK after a write of ones");
+        register_write(ADDR_MEMTEST_SELF_CHECK, 32'h002A5A5A);
+        register_expect(ADDR_MEMTEST_SELF_CHECK, 32'h002A5A5A, "MEMTEST_SELF_CHECK");
+        register_write(ADDR_MEMTEST_SELF_CHECK, 32'd0);
+        for (int address = ADDR_MEMTEST_STATUS; address <= ADDR_MEMTEST_CYCLES; address++)
+            register_write(address[7:0], 32'hFFFFFFFF);
+
+        // Only the key starts the test.
+        cycles = ready_low_count;
+        register_write(ADDR_MEMTEST_COMMAND, 32'hFFFFFFFF);
+        register_write(ADDR_MEMTEST_COMMAND, MEMTEST_KEY ^ 32'h1);
+        register_write(ADDR_MEMTEST_COMMAND, MEMTEST_KEY ^ 32'h80000000);
+        register_write(ADDR_MEMTEST_COMMAND, ~MEMTEST_KEY);
+        wait_cycles(50);
+        for (int address = ADDR_MEMTEST_COMMAND; address <= ADDR_MEMTEST_CYCLES; address++)
+            register_expect(address[7:0], address == ADDR_MEMTEST_STATUS ? 32'h8 : 32'd0,
+                            "memory-test register after writes other than the key");
+        register_expect(ADDR_STATUS, 32'd0, "STATUS after writes other than the key");
+        if (ready_low_count != cycles || ready_low_open)
+            fail("imu_ready fell after writes other than the key");
+
+        // HEALTHY TEST
+        memory_test_start(start_cycle);
+
+        // A second start is refused and the test runs on.
+        register_write(ADDR_MEMTEST_COMMAND, MEMTEST_KEY);
+        register_read(ADDR_STATUS, status);
+        if (status !== (STATUS_TEST_REFUSED | STATUS_TESTING))
+            fail($sformatf("STATUS is %h after a start while the test runs", status));
+        register_write(ADDR_STATUS, STATUS_TEST_REFUSED);
+        register_expect(ADDR_STATUS, STATUS_TESTING, "STATUS after clearing TEST_REFUSED while the test runs");
+
+        // A reintegration command is rejected.
+        register_write(ADDR_REINT_END, 0);
+        register_write(ADDR_REINT_LENGTH, 1);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        wait_reintegration_taken(status);
+        if (status !== (STATUS_REJECTED | STATUS_TESTING))
+            fail($sformatf("STATUS is %h after a reintegration command while the test runs", status));
+        register_write(ADDR_STATUS, STATUS_REJECTED);
+
+        memory_test_wait(start_cycle, status, done_cycle);
+        memory_test_result(-1, 0, 0, 0, "healthy test");
+        register_expect(ADDR_MEMTEST_LOCATION, 32'd0, "MEMTEST_FAIL_LOCATION after a healthy test");
+        register_expect(ADDR_MEMTEST_FAIL_OP, 32'd0, "MEMTEST_FAIL_OP after a healthy test");
+        register_expect(ADDR_STATUS, 32'd0, "STATUS after a healthy test");
+        memory_test_cycles(start_cycle, done_cycle, 1'b0, healthy_cycles, rise_cycle, waited);
+        $display("FIGURE memory_test_cycles %0d", healthy_cycles);
+
+        // SELF-CHECK ON EACH MACRO
+        // The register is copied at the start, so a write while the test
+        // runs changes nothing.
+        foreach (SELF_CHECK_CASES[index]) begin
+            check = SELF_CHECK_CASES[index];
+            register_write(ADDR_MEMTEST_SELF_CHECK, self_check_word(check.macro, check.bit_number, check.address,
+                                                                    check.step, 1'b1));
+            memory_test_start(start_cycle);
+            register_write(ADDR_MEMTEST_SELF_CHECK, index % 2 == 0 ? 32'd0 : self_check_word(5 - check.macro, 7, 3, 1,
+                                                                                               1'b1));
+            memory_test_wait(start_cycle, status, done_cycle);
+            memory_test_result(check.macro, check.address, check.step, check.operation,
+                               $sformatf("self-check on macro %0d", check.macro));
+            memory_test_cycles(start_cycle, done_cycle, 1'b0, cycles, rise_cycle, waited);
+            if (cycles != healthy_cycles)
+                fail($sformatf("a self-check test took %0d cycles, the healthy test %0d", cycles, healthy_cycles));
+        end
+
+        // Outside the macros, bits and steps with reads, or not enabled,
+        // nothing is inverted.
+        for (int index = 0; index < 5; index++) begin
+            case (index)
+                0: data = self_check_word(6, 5, 9, 1, 1'b1);
+                1: data = self_check_word(2, 48, 9, 1, 1'b1);
+                2: data = self_check_word(3, 8, 0, 13, 1'b1);
+                3: data = self_check_word(4, 8, 0, 6, 1'b1);
+                default: data = self_check_word(3, 8, 0, 1, 1'b0);
+            endcase
+            register_write(ADDR_MEMTEST_SELF_CHECK, data);
+            memory_test_healthy($sformatf("self-check register %h", data));
+        end
+        register_expect(ADDR_STATUS, 32'd0, "STATUS after the memory tests");
+        if (stream_words_total != 0)
+            fail("the stream sent words in the memory test");
+    endtask
+
+    // Samples offered in every cycle, so that each test starts with a sample
+    // taken in the cycle of the start or in the cycle before it. In the first
+    // case the test waits one cycle for the sample's write.
+    task automatic test_memory_sample_waits();
+        logic [31:0] status;
+        int          start_cycle;
+        int          done_cycle;
+        int          cycles;
+        int          rise_cycle;
+        bit          waited;
+        int          waits;
+
+        wait_stream_idle(20000);
+        imu_limit = imu_taken + 1000000;
+        waits = 0;
+        for (int attempt = 0; attempt < 6; attempt++) begin
+            wait_cycles(random_range(20, 60));
+            memory_test_start(start_cycle);
+            memory_test_wait(start_cycle, status, done_cycle);
+            memory_test_result(-1, 0, 0, 0, "test with samples offered in every cycle");
+            memory_test_cycles(start_cycle, done_cycle, 1'b1, cycles, rise_cycle, waited);
+            if (imu_transfer_cycle < rise_cycle)
+                fail("no sample was taken after the test ended");
+            waits += waited;
+        end
+        imu_limit = imu_taken;
+        if (waits == 0 || waits == 6)
+            fail($sformatf("%0d of 6 tests waited for a sample's write, so a start case was not reached", waits));
+        $display("%0d of 6 tests waited for a sample's write", waits);
+    endtask
+
+    // The test after the replay run's integration and streaming, in which
+    // every macro has read words other than zero (finding 27).
+    task automatic test_memory_after_replay();
+        logic [31:0] data;
+        register_write(ADDR_CONTROL, 32'h0);
+        wait_stream_idle(20000);
+        for (int factor = 0; factor < tlast_count && factor < 256; factor++)
+            if (tlast_words[factor] == 48'd0)
+                fail($sformatf("the last word of factor %0d is zero", factor));
+        if (tlast_count < 4)
+            fail($sformatf("only %0d factors were streamed, so factor RAM 1 was never read", tlast_count));
+        memory_test_healthy("test after the replay");
+        register_expect(ADDR_SAMPLE_COUNT, 0, "SAMPLE_COUNT after the test");
+        register_expect(ADDR_STORED_SAMPLES, 0, "STORED_SAMPLES after the test");
+        register_read(ADDR_STATUS, data);
+        if (data[5] || data[3] || data[4])
+            fail($sformatf("STATUS is %h after the test", data));
+    endtask
+
+    // Each refusal with integration or the stream running, which then
+    // carries on as the model gives.
+    task automatic test_memory_refusals();
+        logic [31:0] status;
+
+        // LIVE WINDOW OPEN AND INTEGRATING
+        register_write(ADDR_STATUS, STATUS_CORE_RESET);
+        register_expect(ADDR_STATUS, 32'd0, "STATUS before the refusals");
+        memory_test_snapshot();
+        memory_test_refused(32'd0, "live window of 256 open");
+        register_write(ADDR_CONTROL, 32'h0);
+        wait (imu_taken == imu_limit);
+        wait_cycles(2000);
+        wait_stream_idle(20000);
+        memory_test_healthy("test after a live window of 256");
+        load_factors("windows", 5, MEMTEST_DATA_BASE);
+        plan_start();
+        imu_taken = 0;
+        imu_limit = 0;
+        ready_mode = READY_RANDOM;
+        ready_percent = 60;
+
+        // LIVE INTEGRATION ENABLED
+        configure(0, 1);
+        register_write(ADDR_CONTROL, 32'h1);
+        memory_test_snapshot();
+        memory_test_refused(32'd0, "live integration enabled");
+        for (int sample = 0; sample < 4; sample++)
+            plan_factor(1, 1'b0, sample, sample);
+        imu_limit = 4;
+        wait_for_factors(plan_first + 4, 20000);
+        register_write(ADDR_CONTROL, 32'h0);
+        wait_stream_idle(20000);
+
+        // REINTEGRATION RUNNING
+        plan_factor(4, 1'b1, 3, 4);
+        register_write(ADDR_REINT_END, 3);
+        register_write(ADDR_REINT_LENGTH, 4);
+        memory_test_snapshot();
+        register_write(ADDR_COMMAND, COMMAND_START);
+        memory_test_refused(STATUS_REINTEGRATING, "reintegration running");
+        wait_for_factors(plan_first + 5, 20000);
+        wait_reintegration_taken(status);
+        wait_stream_idle(20000);
+
+        // STREAM HELD
+        ready_mode = READY_LOW;
+        plan_factor(4, 1'b1, 3, 4);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        wait_reintegration_taken(status);
+        wait (m_axis_tvalid === 1'b1);
+        wait_cycles(20);
+        memory_test_refused(32'd0, "stream held");
+        if (stream_word != 0 || m_axis_tvalid !== 1'b1)
+            fail("the held stream moved during a refused start");
+        ready_mode = READY_RANDOM;
+        wait_for_factors(plan_first + 6, 20000);
+        wait_stream_idle(20000);
+
+        // LIVE WINDOW STILL OPEN
+        // LIVE_ENABLE is cleared right after a sample, so its window is open
+        // until that sample's boundary.
+        register_write(ADDR_WINDOW_LENGTH, 100);
+        register_write(ADDR_CONTROL, 32'h1);
+        memory_test_snapshot();
+        imu_limit = 5;
+        wait (imu_taken == 5);
+        register_write(ADDR_CONTROL, 32'h0);
+        memory_test_refused(32'd0, "live window still open");
+        wait_cycles(3000);
+        if (stream_factors != plan_first + 6)
+            fail("the discarded live window produced a factor");
+
+        // REINTEGRATION WAITING
+        register_write(ADDR_CONTROL, 32'h1);
+        imu_limit = 6;
+        wait (imu_taken == 6);
+        plan_factor(4, 1'b1, 3, 4);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        memory_test_refused(STATUS_REINTEGRATING, "reintegration waiting");
+        wait_for_factors(plan_first + 7, 20000);
+        register_write(ADDR_CONTROL, 32'h0);
+        wait_cycles(3000);
+        wait_stream_idle(20000);
+        register_expect(ADDR_SAMPLE_COUNT, 6, "SAMPLE_COUNT after the refusals");
+        register_expect(ADDR_STATUS, 32'd0, "STATUS after the refusals");
+        if (stream_factors != plan_first + 7)
+            fail($sformatf("%0d factors after the refusals, expected %0d", stream_factors - plan_first, 7));
+        memory_test_healthy("test after the refusals");
+    endtask
+
+    // While a test runs, the feature bus carries a feature in every cycle
+    // and a commit takes effect, and a reintegration command is rejected.
+    task automatic test_memory_feature();
+        logic [31:0] status;
+        int          start_cycle;
+        int          done_cycle;
+        int          features_before;
+
+        register_write(ADDR_STATUS, STATUS_CORE_RESET);
+        configure(1, 1);
+        write_parameter_set(0);
+        feature_valid_percent = 100;
+        features_before = features_passed;
+        register_write(ADDR_REINT_END, 7);
+        register_write(ADDR_REINT_LENGTH, 8);
+        memory_test_start(start_cycle);
+        register_write(ADDR_COMMAND, COMMAND_COMMIT);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        wait_reintegration_taken(status);
+        if (status !== (STATUS_REJECTED | STATUS_TESTING))
+            fail($sformatf("STATUS is %h after a reintegration command while the test runs", status));
+        register_write(ADDR_STATUS, STATUS_REJECTED);
+        memory_test_wait(start_cycle, status, done_cycle);
+        memory_test_result(-1, 0, 0, 0, "test with the feature bus busy");
+        if (features_passed - features_before < done_cycle - start_cycle)
+            fail($sformatf("%0d features passed in %0d cycles of the test", features_passed - features_before,
+                           done_cycle - start_cycle));
+        if (stream_words_total != 0)
+            fail("a reintegration command during the test produced stream words");
+
+        // The commit made during the test gives P0 to the next windows.
+        load_factors("windows", 2, MEMTEST_DATA_BASE);
+        plan_start();
+        plan_factor(1, 1'b0, 0, 0);
+        plan_factor(1, 1'b0, 1, 1);
+        feature_valid_percent = 50;
+        imu_limit = 0;
+        imu_taken = 0;
+        register_write(ADDR_CONTROL, 32'h1);
+        imu_limit = 2;
+        wait_for_factors(2, 20000);
+        register_expect(ADDR_SAMPLE_COUNT, 2, "SAMPLE_COUNT after the test and two windows");
+    endtask
+
+    // A sample offered across the end of the test is taken in the first
+    // cycle after it and stored (finding 28).
+    task automatic test_memory_handover();
+        logic [31:0] status;
+        int          start_cycle;
+        int          done_cycle;
+        int          cycles;
+        int          rise_cycle;
+        bit          waited;
+
+        register_write(ADDR_CONTROL, 32'h0);
+        wait_stream_idle(20000);
+        configure(0, 1);
+        imu_extreme = 1'b0;
+        load_factors("windows", 1, MEMTEST_DATA_BASE);
+        memory_test_start(start_cycle);
+        imu_taken = 0;
+        imu_limit = 1;
+        memory_test_wait(start_cycle, status, done_cycle);
+        memory_test_result(-1, 0, 0, 0, "test with a sample offered");
+        memory_test_cycles(start_cycle, done_cycle, 1'b0, cycles, rise_cycle, waited);
+        if (imu_taken != 1 || imu_transfer_cycle != rise_cycle)
+            fail($sformatf("the sample offered across the end was taken in cycle %0d, imu_ready rose in cycle %0d",
+                           imu_transfer_cycle, rise_cycle));
+        wait_cycles(20);
+        register_expect(ADDR_SAMPLE_COUNT, 1, "SAMPLE_COUNT after a sample taken at the end of the test");
+        register_expect(ADDR_STORED_SAMPLES, 1, "STORED_SAMPLES after a sample taken at the end of the test");
+
+        plan_start();
+        plan_factor(1, 1'b1, 0, 0);
+        register_write(ADDR_REINT_END, 0);
+        register_write(ADDR_REINT_LENGTH, 1);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        wait_for_factors(plan_first + 1, 20000);
+        wait_reintegration_taken(status);
+        if (status[0] !== 1'b0)
+            fail($sformatf("STATUS is %h after the reintegration of the sample taken at the end", status));
+    endtask
+
+    // With 256 samples stored, the test empties the ring buffer, so no
+    // reintegration is accepted after it (finding 29).
+    task automatic test_memory_clears();
+        register_write(ADDR_CONTROL, 32'h0);
+        imu_limit = imu_taken + 256;
+        wait (imu_taken == imu_limit);
+        wait_cycles(20);
+        register_expect(ADDR_STORED_SAMPLES, 256, "STORED_SAMPLES before the test");
+        wait_stream_idle(20000);
+        configure(0, 1);
+        memory_test_healthy("test with 256 samples stored");
+        register_expect(ADDR_SAMPLE_COUNT, 0, "SAMPLE_COUNT after the test");
+        register_expect(ADDR_STORED_SAMPLES, 0, "STORED_SAMPLES after the test");
+        reintegration_rejected(255, 1, "one sample of the old numbering");
+        reintegration_rejected(255, 256, "256 samples of the old numbering");
+        reintegration_rejected(-1, 1, "one sample before the test");
+        reintegration_rejected(-1, 256, "256 samples before the test");
+        wait_cycles(2000);
+
+        load_factors("windows", 5, MEMTEST_DATA_BASE);
+        plan_start();
+        for (int sample = 0; sample < 4; sample++)
+            plan_factor(1, 1'b0, sample, sample);
+        plan_factor(4, 1'b1, 3, 4);
+        imu_limit = 0;
+        imu_taken = 0;
+        register_write(ADDR_CONTROL, 32'h1);
+        imu_limit = 4;
+        wait_for_factors(plan_first + 4, 20000);
+        register_write(ADDR_CONTROL, 32'h0);
+        register_write(ADDR_REINT_END, 3);
+        register_write(ADDR_REINT_LENGTH, 4);
+        register_write(ADDR_COMMAND, COMMAND_START);
+        wait_for_factors(plan_first + 5, 20000);
+        register_expect(ADDR_SAMPLE_COUNT, 4, "SAMPLE_COUNT after new samples");
+        register_expect(ADDR_STORED_SAMPLES, 4, "STORED_SAMPLES after new samples");
+    endtask
+
+    // A core reset aborts the test early and late. The register access in
+    // the first cycle after it reads the reset values, and windows then
+    // match the model and a later test passes.
+    task automatic test_memory_core_reset();
+        logic [31:0] data;
+        bit          completed;
+        bit          early;
+        int          start_cycle;
+
+        imu_limit = imu_taken;
+        register_write(ADDR_CONTROL, 32'h0);
+        wait_cycles(3000);
+        wait_stream_idle(20000);
+        load_factors("windows", 5, MEMTEST_DATA_BASE);
+        for (int round = 0; round < 2; round++) begin
+            configure(0, 1);
+            register_write(ADDR_MEMTEST_SELF_CHECK, self_check_word(2, 3, 4, 2, 1'b1));
+            memory_test_start(start_cycle);
+            wait_cycles(round == 0 ? random_range(0, 40) : random_range(1000, 5000));
+            assert_core_reset();
+            stream_quiet = 1'b0;
+            imu_limit = 0;
+            #(RESET_MIN_NS);
+            release_core_reset();
+            register_access(1'b0, ADDR_MEMTEST_STATUS, 32'd0, 1'b1, data, completed, early);
+            if (!completed || data !== 32'h8)
+                fail($sformatf("MEMTEST_STATUS reads %h in the first access after a core reset in the test", data));
+            for (int address = ADDR_MEMTEST_COMMAND; address <= ADDR_MEMTEST_CYCLES; address++)
+                register_expect(address[7:0], address == ADDR_MEMTEST_STATUS ? 32'h8 : 32'd0,
+                                "memory-test register after a core reset in the test");
+            register_expect(ADDR_STATUS, STATUS_CORE_RESET, "STATUS after a core reset in the test");
+            register_write(ADDR_STATUS, STATUS_CORE_RESET);
+            check_configuration("after a core reset in the test");
+
+            // NORMAL OPERATION
+            plan_start();
+            for (int sample = 0; sample < 4; sample++)
+                plan_factor(1, 1'b0, sample, sample);
+            configure(0, 1);
+            register_write(ADDR_CONTROL, 32'h1);
+            imu_limit = 4;
+            wait_for_factors(4, 20000);
+            register_write(ADDR_CONTROL, 32'h0);
+            wait_cycles(2000);
+            wait_stream_idle(20000);
+        end
+        memory_test_healthy("test after core resets in the test");
+    endtask
+
+    // A register port reset in the test leaves it running, and the access in
+    // the first cycle after it sees the test busy.
+    task automatic test_memory_register_reset();
+        logic [31:0] data;
+        logic [31:0] status;
+        bit          completed;
+        bit          early;
+        int          start_cycle;
+        int          done_cycle;
+        int          resets_before;
+
+        memory_test_start(start_cycle);
+        wait_cycles(random_range(500, 3000));
+        resets_before = register_resets;
+        clear_of_edges();
+        reg_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        clear_of_edges();
+        reg_rst_n = 1'b1;
+        register_access(1'b0, ADDR_MEMTEST_STATUS, 32'd0, 1'b1, data, completed, early);
+        if (!completed || data !== memtest_status_word(1'b1, 1'b0, 1'b0, 6'd0))
+            fail($sformatf("MEMTEST_STATUS reads %h in the first access after a register port reset", data));
+        memory_test_wait(start_cycle, status, done_cycle);
+        memory_test_result(-1, 0, 0, 0, "test across a register port reset");
+        if (register_resets != resets_before + 1)
+            fail("the register port reset was not seen");
+    endtask
+
+    // MEMORY-TEST PHASES
+    // Each run's memory-test phase is a process of its own, because the
+    // simulator builds every process into one function and the main sequence
+    // is already large.
+    bit memory_phase_start = 1'b0;
+    bit memory_phase_done = 1'b0;
+
+    task automatic run_memory_phase();
+        memory_phase_start = 1'b1;
+        wait (memory_phase_done);
+    endtask
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "stall") begin
+            test_memory_sample_waits();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "replay") begin
+            test_memory_after_replay();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "saturate") begin
+            test_memory_handover();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "period8") begin
+            test_memory_clears();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "windows") begin
+            test_memory_refusals();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "registers") begin
+            test_memory_registers();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "feature") begin
+            test_memory_feature();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "reset_core") begin
+            test_memory_core_reset();
+            memory_phase_done = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (memory_phase_start);
+        if (test_name == "reset_reg") begin
+            test_memory_register_reset();
+            memory_phase_done = 1'b1;
+        end
+    end
+
     // MAIN SEQUENCE
     initial begin
         real   period;
@@ -1721,15 +2546,42 @@ module kampen_ipu_tb;
         $display("test %s, clk %0.3f ns, reg_clk %0.3f ns", test_name, clk_period_ns, reg_clk_period_ns);
         case (test_name)
             "workload": test_workload();
-            "stall": test_stall();
-            "replay": test_replay();
-            "period8": test_period8();
-            "saturate": test_saturate();
-            "windows": test_windows();
-            "registers": test_registers();
-            "feature": test_feature();
-            "reset_core": test_reset_core();
-            "reset_reg": test_reset_reg();
+            "stall": begin
+                test_stall();
+                run_memory_phase();
+            end
+            "replay": begin
+                test_replay();
+                run_memory_phase();
+            end
+            "period8": begin
+                test_period8();
+                run_memory_phase();
+            end
+            "saturate": begin
+                test_saturate();
+                run_memory_phase();
+            end
+            "windows": begin
+                test_windows();
+                run_memory_phase();
+            end
+            "registers": begin
+                test_registers();
+                run_memory_phase();
+            end
+            "feature": begin
+                test_feature();
+                run_memory_phase();
+            end
+            "reset_core": begin
+                test_reset_core();
+                run_memory_phase();
+            end
+            "reset_reg": begin
+                test_reset_reg();
+                run_memory_phase();
+            end
             "reset_both": test_reset_both();
             "corners": test_corners();
             default: fail($sformatf("unknown test %s", test_name));
