@@ -364,14 +364,21 @@ worst-paths-bad: $(RESULTS)/12_final.odb scripts/worst_paths.tcl $(SRAM_LIBS)
 	grep "have no parasitics" $(LOGS)/worst_paths_bad.log
 
 # HAND-OFF VIEWS
-# Each corner's timing view and SPEF come from a session of their own, with an SDC that sets no driving cell,
-# so the view's arcs hold the block alone. The SDC of each mode is written back from a session that reads
-# the mode's own constraints on the routed layout, with the port budgets resolved against its clock tree.
+# Each corner's SPEF, timing view and abstract come from sessions of their own, and the timing view is
+# written with an SDC that sets no driving cell, so that its arcs hold the block alone. The SDC of each mode
+# is written back from a session that reads the mode's own constraints on the routed layout, with the port
+# budgets resolved against its clock tree.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
 VIEW_SDC := $(BUILD)/views/handoff/func.sdc
 RUN ?= unnamed
+
+# The modes and their SDC files are those of the sign-off configuration, so a mode joins the hand-off when
+# the sign-off times it.
+HANDOFF_CONFIG ?= $(CONFIG)
+HANDOFF_MODE_SDC := $(shell python3 -c 'import sys, tomllib; \
+  print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(HANDOFF_CONFIG))
+HANDOFF_MODES := $(foreach entry,$(HANDOFF_MODE_SDC),$(firstword $(subst =, ,$(entry))))
 
 .PHONY: check-views check-views-bad
 
@@ -380,8 +387,17 @@ $(VIEW_SDC): $(FUNC_SDC) constraints/kampen_ipu.sdc constraints/crossings.sdc
 	cp $(FUNC_SDC) constraints/crossings.sdc $(@D)/
 	grep -v set_driving_cell constraints/kampen_ipu.sdc > $(@D)/kampen_ipu.sdc
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(RESULTS)/12_final.odb $(VIEW_SDC) flow/handoff.tcl $(SRAM_LIBS)
-	@mkdir -p $(@D)
+# The SPEF is extracted in openroad, the sign-off's extractor. The router's extraction read 1.7% more
+# capacitance than the sign-off's on the release 1.1 layout (710.4 against 698.7 pF) and can't scale its
+# result for a corner.
+$(HANDOFF)/$(TOP)_%.spef: $(RESULTS)/12_final.odb flow/handoff_parasitics.tcl
+	@mkdir -p $(@D) $(LOGS)
+	env HANDOFF_CORNER=$* HANDOFF=$(HANDOFF) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff_parasitics.tcl > $(LOGS)/handoff_$*_spef.log 2>&1 \
+	  || { tail -5 $(LOGS)/handoff_$*_spef.log; exit 1; }
+	grep -q "RCX-0443" $(LOGS)/handoff_$*_spef.log
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(RESULTS)/12_final.odb $(VIEW_SDC) flow/handoff.tcl $(SRAM_LIBS)
 	env HANDOFF_CORNER=$* HANDOFF=$(HANDOFF) FLOW_SDC=$(VIEW_SDC) \
 	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log) || { tail -5 $(LOGS)/handoff_$*.log; exit 1; }
 	tools/log_check.sh layout $(LOGS)/handoff_$*.log
@@ -389,10 +405,16 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(RESULTS)/12_final.odb $(VIEW
 # The slow corner's session writes the abstract too.
 $(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_slow.lib ;
 
-$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_slow.lib constraints/%.sdc constraints/kampen_ipu.sdc constraints/crossings.sdc
-	env HANDOFF_CORNER=slow HANDOFF_MODE=$* HANDOFF=$(HANDOFF) FLOW_SDC=constraints/$*.sdc \
-	  $(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$*.log) || { tail -5 $(LOGS)/handoff_$*.log; exit 1; }
-	tools/log_check.sh layout $(LOGS)/handoff_$*.log
+# mode SDC: $(1) mode, $(2) its SDC files, comma-separated
+define handoff_mode
+$(HANDOFF)/$(TOP)_$(1).sdc: $(HANDOFF)/$(TOP)_slow.spef $(RESULTS)/12_final.odb $(subst $(comma), ,$(2)) \
+                            constraints/kampen_ipu.sdc constraints/crossings.sdc flow/handoff.tcl $(SRAM_LIBS)
+	env HANDOFF_CORNER=slow HANDOFF_MODE=$(1) HANDOFF=$(HANDOFF) FLOW_SDC="$(subst $(comma), ,$(2))" \
+	  $$(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$(1).log) || { tail -5 $(LOGS)/handoff_$(1).log; exit 1; }
+	tools/log_check.sh layout $(LOGS)/handoff_$(1).log
+endef
+comma := ,
+$(foreach entry,$(HANDOFF_MODE_SDC),$(eval $(call handoff_mode,$(firstword $(subst =, ,$(entry))),$(lastword $(subst =, ,$(entry))))))
 
 $(HANDOFF)/$(TOP).gds: $(GDS)
 	@mkdir -p $(@D)
@@ -429,27 +451,18 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v) \
 
 # HANDOFF_COMMIT names the commit where the build has no checkout to read it from.
 handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	@test -n "$(HANDOFF_MODES)" || { echo "no [[mode]] entries read from $(HANDOFF_CONFIG)"; exit 1; }
 	python3 scripts/handoff_manifest.py $(HANDOFF) "$(RUN)" $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(HANDOFF_FILES)
 
 check-views: $(HANDOFF_FILES) scripts/check_views.py
 	python3 scripts/check_views.py $(HANDOFF) $(REPORTS)/view_check.txt > /dev/null || { grep -v ^PASS $(REPORTS)/view_check.txt; exit 1; }
 	@tail -1 $(REPORTS)/view_check.txt
 
-# The bad case moves the supply pins to TopMetal2, swaps two feature bits in the abstract, takes the pin
-# imu_valid out of the slow view, puts 5 ns of setup on m_axis_tready and opens scan_out[3].
+# The bad case is made by tests/views/bad_views.sh from the good views, and the check must fail on it.
 VIEWS_BAD := $(BUILD)/bad/handoff
 
-check-views-bad: $(HANDOFF_FILES) scripts/check_views.py
-	rm -rf $(VIEWS_BAD)
-	mkdir -p $(VIEWS_BAD)
-	for file in $(HANDOFF_FILES); do ln -s $(abspath $$file) $(VIEWS_BAD)/; done
-	rm $(VIEWS_BAD)/$(TOP).lef $(VIEWS_BAD)/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP).v
-	sed -e '/^  PIN V[DS][DS]$$/,/^  END V[DS][DS]$$/s/LAYER TopMetal1/LAYER TopMetal2/' \
-	  -e 's/feat_in_data\[1\]/feat_in_data[@]/g' -e 's/feat_in_data\[2\]/feat_in_data[1]/g' -e 's/feat_in_data\[@\]/feat_in_data[2]/g' \
-	  $(HANDOFF)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
-	sed -e 's/pin("imu_valid")/pin("imu_valid_spare")/' -e '/pin("m_axis_tready")/,/pin("m_axis_tvalid")/s/ values("-\?[0-9.]*,/ values("5.0,/' \
-	  $(HANDOFF)/$(TOP)_slow.lib > $(VIEWS_BAD)/$(TOP)_slow.lib
-	sed -E 's/\.(X|Q)\(scan_out\[3\]\)/.\1(scan_out_open)/' $(HANDOFF)/$(TOP).v > $(VIEWS_BAD)/$(TOP).v
+check-views-bad: $(HANDOFF_FILES) scripts/check_views.py tests/views/bad_views.sh
+	tests/views/bad_views.sh $(HANDOFF) $(VIEWS_BAD) $(HANDOFF_FILES)
 	if python3 scripts/check_views.py $(VIEWS_BAD) $(BUILD)/bad/view_check.txt > /dev/null; then \
 	  echo "the view check passed bad views"; exit 1; fi
 	@grep FAIL $(BUILD)/bad/view_check.txt

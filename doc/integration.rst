@@ -18,8 +18,9 @@ the vision engine to the east, the IMU and the register port to the south and
 the solver to the north.
 
 ``make handoff`` collects the views into one folder (``build/flow/handoff``)
-and writes ``MANIFEST.tsv`` beside them, with the size and SHA-256 of every
-file, the commit that made them and the run's name (``make handoff RUN=NAME``).
+and writes ``MANIFEST.tsv`` beside them, with the size, SHA-256 and content of
+every file, the commit that made them and the run's name
+(``make handoff RUN=NAME``).
 ``make check-views`` reads the folder back and checks it (see Checks of the
 views below).
 
@@ -33,9 +34,11 @@ File                          Use
 ``kampen_ipu_fast.lib``       hold timing, fast_1p32V_m40C
 ``kampen_ipu.v``              flat timing with the SPEF, gate-level simulation
 ``kampen_ipu_power.v``        the same netlist with supply connections, for LVS
-``kampen_ipu_CORNER.spef``    parasitics of the routed block, one file a corner
+``kampen_ipu_CORNER.spef``    parasitics of the routed block, one file a corner,
+                              with that corner's RC
 ``kampen_ipu_func.sdc``       the block's constraints in the functional mode
 ``kampen_ipu_shift.sdc``      the block's constraints in scan shift
+``kampen_ipu_capture.sdc``    the block's constraints in scan capture
 ``stage_slack.txt``           routed per-stage slack of the exponential pipeline
                               and every MAC lane, slow corner
 ``clone_check.txt``           the registers cloned from placed timing, each with
@@ -49,7 +52,7 @@ hold the block alone and the chip's own drivers are timed by the chip. The
 views carry the clock tree's insertion delay (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``reg_clk``).
 
-The two SDC files are written back by the layout tool from a session that
+The three SDC files are written back by the layout tool from a session that
 reads the mode's own constraints on the routed block after its parasitics.
 We write them rather than copy the project's constraint files, because those
 files source the sign-off tool's SDC procedures and resolve the port budgets
@@ -58,12 +61,12 @@ the result (every ``-reference_pin`` named), so they can be read without those
 procedures or the tree. The reasons for the exceptions that they contain are in the
 specification (section Timing budgets) and in the project's constraint files.
 
-The kit's extraction rules give one RC model, so the three SPEF files hold
-the same nominal parasitics and differ only in rounding. The Liberty views
-were made with them too. The sign-off timed the slow corner with maximum and
-the fast corner with minimum RC, about 11% either side of nominal, so timing
-on these files and views is slightly optimistic for setup at the slow corner
-and for hold at the fast corner.
+Each corner's SPEF holds the RC that the sign-off times at that corner:
+the nominal extraction with its capacitance scaled by 1.12 at the slow corner
+and by 0.88 at the fast one, and the resistance kept. These are the mean
+ratios of the kit's maximum and minimum extraction rules to its nominal ones.
+Each corner's Liberty view is written from its own SPEF. The SPEF of the
+nominal corner equals the sign-off's own parasitics of the same layout.
 
 Supply
 ------
@@ -279,8 +282,14 @@ it on a copy with wrong views, and must see it fail. It checks:
 * the netlist: the scan ports are there, ``scan_en`` reaches the scan enable of
   every scan flop, and each ``scan_in`` and ``scan_out`` bit reaches its
   chain's first and last flop;
-* each SPEF names the block and holds nets, and each SDC has both clocks and
-  its mode's case analysis.
+* each SPEF: the block's name, the same nets and resistance at every corner,
+  and a total wire capacitance 1.12 and 0.88 times the typical one at the slow
+  and fast corners;
+* each Liberty view against the others: clock-to-output delays fall from the
+  slow to the fast corner;
+* the three SDC files: both clocks with the mode's periods, exactly the mode's
+  case analysis, only known SDC commands, and in capture ``scan_en`` free and
+  timed against both clocks.
 
 The GDS is not read back there. The scan controls have no arcs in the views,
 because the functional mode holds them constant, so chip timing of scan
@@ -297,8 +306,6 @@ Open weaknesses
   from the measured design. The sign-off's power figure overstates the scan
   flops' internal power (README, section Open weaknesses), so the powers
   above are on the high side.
-* The SPEF files hold nominal RC at every corner (section Instancing and
-  views).
 * The Liberty views are of the functional mode only. The layout tool leaves
   path exceptions with ``-through`` or ``-to`` out of them, which can only
   make them tighter than the block's own timing.

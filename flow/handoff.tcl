@@ -2,7 +2,6 @@ source flow/settings.tcl
 set handoff $::env(HANDOFF)
 set top $::env(TOP)
 set corner $::env(HANDOFF_CORNER)
-set spef $handoff/${top}_$corner.spef
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -12,16 +11,12 @@ read_db $::env(FLOW_RESULTS)/12_final.odb
 source $platform/setRC.tcl
 
 # PARASITICS
-# The timer sees the extracted wires only once their SPEF is read back. The SDC is read after that, because its
-# port budgets are resolved against the clock arrivals with wires, as in the sign-off. A mode's session reads
-# the SPEF of its corner's view session.
-if {![info exists ::env(HANDOFF_MODE)]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-}
-read_spef $spef
+# Each corner's SPEF is extracted beforehand with that corner's RC. The SDC is read after it, because its
+# port budgets are resolved against the clock arrivals with wires, as in the sign-off. A mode's session
+# reads the slow corner's SPEF.
+read_spef $handoff/${top}_$corner.spef
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 
 if {[info exists ::env(HANDOFF_MODE)]} {
   # CONSTRAINTS OF ONE MODE

@@ -20,8 +20,22 @@ EDGES = [
 ]
 
 # CORNERS
-# Nominal voltage and temperature that each corner's view must carry.
+# Nominal voltage and temperature that each corner's view must carry, and the capacitance of its SPEF
+# against the typical one. Resistance is the same at every corner.
 CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+CAPACITANCE_SPREAD = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+SPREAD_TOLERANCE = 0.01
+
+# MODES
+# Clock periods in ns, and the ports that case analysis holds, in each mode's SDC. In capture, scan_en is
+# timed against both clocks.
+MODES = {
+    "func": ({"clk": 7.30, "reg_clk": 20.0}, {"scan_en": "0", "scan_mode": "0"}),
+    "shift": ({"clk": 40.0, "reg_clk": 40.0}, {"scan_en": "1", "scan_mode": "1", "rst_n": "1", "reg_rst_n": "1"}),
+    "capture": ({"clk": 40.0, "reg_clk": 40.0}, {"scan_mode": "1", "rst_n": "1", "reg_rst_n": "1"}),
+}
+SAMPLE_OUTPUT = "m_axis_tvalid"
+SAMPLE_INPUT = "imu_valid"
 
 # PORT CLASSES
 CLOCKS = ["clk", "reg_clk"]
@@ -436,6 +450,15 @@ def check_liberty(report, path, corner, ports):
                       counted["setup/hold"], counted["clock-to-output"], MODE_CONTROLS[0], MODE_CONTROLS[1],
                       ": " + "; ".join(faults[:5]) if faults else ""))
 
+    sample = {}
+    for name, kind in ((SAMPLE_OUTPUT, "rising_edge"), (SAMPLE_INPUT, "setup_rising")):
+        groups = [timing for timing in pins[name].children("timing") if timing.attributes.get("timing_type") == kind
+                  and timing.attributes.get("related_pin") == "clk"] if name in pins else []
+        tables = [group for group in groups[0].groups if group.kind in ("cell_rise", "rise_constraint")] if groups else []
+        if tables:
+            sample[name] = numbers(" ".join(tables[0].attributes.get("values", [])))[0]
+            report.line("  sample arc clk to %s (%s, %s, first entry): %.4f ns" % (name, kind, tables[0].kind, sample[name]))
+
     if corner == "slow":
         for group, pattern, budget in BUDGETS:
             values = {name: value for name, value in setups.items() if pattern.match(name)}
@@ -454,29 +477,95 @@ def check_liberty(report, path, corner, ports):
         if insertion and all(insertion):
             report.line("  clk insertion in the view (max_clock_tree_path): %.3f to %.3f ns" % (
                 min(min(values) for values in insertion), max(max(values) for values in insertion)))
+    return sample
 
 
-# SPEF AND SDC
+# SPEF
 def check_spef(report, path):
     design = None
+    units = {"*C_UNIT": 1.0, "*R_UNIT": 1.0}
+    scale = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
     nets = 0
+    capacitance = 0.0
+    resistance = 0.0
+    section = None
     for line in open(path):
         words = line.split()
-        if words and words[0] == "*DESIGN":
-            design = words[1].strip('"')
-        elif line.startswith("*D_NET"):
+        if not words:
+            continue
+        if words[0] == "*D_NET":
             nets += 1
-    report.result(design == TOP and nets > 0, "SPEF %s: design %s, %d nets" % (path, design, nets))
+            capacitance += float(words[2])
+        elif words[0] in ("*CAP", "*CONN", "*END"):
+            section = words[0]
+        elif words[0] == "*RES":
+            section = "*RES"
+        elif section == "*RES" and len(words) == 4:
+            resistance += float(words[3])
+        elif words[0] == "*DESIGN":
+            design = words[1].strip('"')
+        elif words[0] in units:
+            units[words[0]] = float(words[1]) * scale[words[2].upper()]
+    capacitance *= units["*C_UNIT"]
+    resistance *= units["*R_UNIT"]
+    report.result(design == TOP and nets > 0 and capacitance > 0 and resistance > 0,
+                  "SPEF %s: design %s, %d nets, wire capacitance %.3f pF, resistance %.1f kohm" % (
+                      path, design, nets, capacitance, resistance / 1e3))
+    return {"nets": nets, "capacitance": capacitance, "resistance": resistance}
 
 
-def check_sdc(report, path, level):
+def check_corner_rc(report, figures):
+    if "typ" not in figures:
+        return report.result(False, "corner RC: no typical SPEF to compare with")
+    typical = figures["typ"]
+    for corner in CORNERS:
+        if corner == "typ" or corner not in figures:
+            continue
+        capacitance = figures[corner]["capacitance"] / typical["capacitance"]
+        resistance = figures[corner]["resistance"] / typical["resistance"]
+        report.result(abs(capacitance - CAPACITANCE_SPREAD[corner]) <= SPREAD_TOLERANCE
+                      and abs(resistance - 1.0) <= SPREAD_TOLERANCE and figures[corner]["nets"] == typical["nets"],
+                      "corner RC %s against typ: capacitance x%.4f (wanted %.2f), resistance x%.4f (wanted 1.00), "
+                      "%d against %d nets" % (corner, capacitance, CAPACITANCE_SPREAD[corner], resistance,
+                                              figures[corner]["nets"], typical["nets"]))
+
+
+def check_corner_order(report, samples):
+    values = [samples.get(corner, {}).get(SAMPLE_OUTPUT) for corner in ("slow", "typ", "fast")]
+    report.result(None not in values and values[0] > values[1] > values[2],
+                  "clk to %s falls from slow to typ to fast: %s" % (
+                      SAMPLE_OUTPUT, " > ".join("missing" if value is None else "%.4f ns" % value for value in values)))
+
+
+# SDC
+SDC_COMMANDS = {"current_design", "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_max_delay",
+                "set_false_path", "set_case_analysis", "set_timing_derate", "set_input_delay", "set_output_delay",
+                "set_load", "set_driving_cell", "set_max_fanout", "set_max_transition", "set_max_capacitance",
+                "set_input_transition", "set_clock_latency", "set_min_delay", "set_multicycle_path",
+                "set_disable_timing", "set_clock_groups", "set_units", "set_operating_conditions", "set_wire_load_model"}
+
+
+def check_sdc(report, path, mode):
     text = open(path).read()
-    clocks = re.findall(r"create_clock -name (\w+) -period ([\d.]+)", text)
-    cases = re.findall(r"set_case_analysis (\d) \[get_ports \{?(scan_en|scan_mode)\}?\]", text)
-    report.result(sorted(name for name, period in clocks) == ["clk", "reg_clk"] and len(cases) == 2
-                  and all(value == level for value, port in cases) and "source " not in text,
-                  "SDC %s: clocks %s, case analysis %s" % (
-                      path, " ".join("%s %s ns" % clock for clock in clocks), " ".join("%s=%s" % (port, value) for value, port in cases)))
+    periods, held = MODES[mode]
+    statements = re.sub(r"\\\n", " ", re.sub(r"#[^\n]*", "", text)).split("\n")
+    unknown = sorted({line.split()[0] for line in statements if line.split() and line.split()[0] not in SDC_COMMANDS})
+    clocks = {name: float(period) for name, period in re.findall(r"create_clock -name (\w+) -period ([\d.]+)", text)}
+    cases = {port: value for value, port in re.findall(r"set_case_analysis (\d) \[get_ports \{?([\w\[\]]+?)\}?\]", text)}
+    faults = []
+    if unknown:
+        faults.append("commands %s" % " ".join(unknown))
+    if sorted(clocks) != sorted(periods) or any(abs(clocks[name] - periods[name]) > 1e-6 for name in periods):
+        faults.append("clocks %s, wanted %s" % (clocks, periods))
+    if cases != held:
+        faults.append("case analysis %s, wanted %s" % (cases, held))
+    if "scan_en" not in held:
+        timed = set(re.findall(r"set_input_delay [\d.]+ -clock \[get_clocks \{(\w+)\}\] -max[^\n]*\[get_ports \{scan_en\}\]", text))
+        if timed != set(periods):
+            faults.append("scan_en timed against %s, wanted %s" % (" ".join(sorted(timed)) or "no clock", " ".join(sorted(periods))))
+    report.result(not faults, "SDC %s: %s mode, clocks %s, case analysis %s%s" % (
+        path, mode, " ".join("%s %.2f ns" % item for item in sorted(clocks.items())),
+        " ".join("%s=%s" % item for item in sorted(cases.items())), ": " + "; ".join(faults) if faults else ""))
 
 
 def main(folder, report_path):
@@ -495,11 +584,19 @@ def main(folder, report_path):
     if not isinstance(ports, dict):
         ports = {}
     guarded("LEF", os.path.join(folder, TOP + ".lef"), check_lef, ports)
+    samples = {}
+    figures = {}
     for corner in CORNERS:
-        guarded("Liberty", os.path.join(folder, "%s_%s.lib" % (TOP, corner)), check_liberty, corner, ports)
-        guarded("SPEF", os.path.join(folder, "%s_%s.spef" % (TOP, corner)), check_spef)
-    for mode, level in (("func", "0"), ("shift", "1")):
-        guarded("SDC", os.path.join(folder, "%s_%s.sdc" % (TOP, mode)), check_sdc, level)
+        sample = guarded("Liberty", os.path.join(folder, "%s_%s.lib" % (TOP, corner)), check_liberty, corner, ports)
+        if isinstance(sample, dict):
+            samples[corner] = sample
+        spef = guarded("SPEF", os.path.join(folder, "%s_%s.spef" % (TOP, corner)), check_spef)
+        if isinstance(spef, dict):
+            figures[corner] = spef
+    check_corner_order(report, samples)
+    check_corner_rc(report, figures)
+    for mode in MODES:
+        guarded("SDC", os.path.join(folder, "%s_%s.sdc" % (TOP, mode)), check_sdc, mode)
     gds = os.path.join(folder, TOP + ".gds")
     report.result(os.path.isfile(gds) and os.path.getsize(gds) > 0, "GDS %s present (not read back)" % gds)
 

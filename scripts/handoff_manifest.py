@@ -3,8 +3,34 @@ import argparse
 import datetime
 import hashlib
 import os
+import re
 import subprocess
 import sys
+
+CORNERS = {
+    "slow": "slow_1p08V_125C, maximum RC",
+    "typ": "typ_1p20V_25C, nominal RC",
+    "fast": "fast_1p32V_m40C, minimum RC",
+}
+KINDS = [
+    (r"\w+_power\.v$", "netlist with supply connections"),
+    (r"\w+\.v$", "netlist"),
+    (r"\w+\.gds$", "layout"),
+    (r"\w+\.lef$", "abstract"),
+    (r"\w+_(slow|typ|fast)\.lib$", "timing view, {corner}"),
+    (r"\w+_(slow|typ|fast)\.spef$", "parasitics, {corner}"),
+    (r"\w+_(\w+)\.sdc$", "constraints, {mode} mode"),
+    (r"\w+\.txt$", "report"),
+]
+
+
+def content(name):
+    for pattern, text in KINDS:
+        match = re.match(pattern, name)
+        if match:
+            group = match.group(1) if match.groups() else ""
+            return text.format(corner=CORNERS.get(group, group), mode=group)
+    return ""
 
 
 def source_state(commit):
@@ -62,9 +88,9 @@ def main():
         output.write("# run\t%s\n" % arguments.run)
         output.write("# commit\t%s (%s)\n" % (commit, state))
         output.write("# written\t%s\n" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"))
-        output.write("file\tbytes\tsha256\n")
+        output.write("file\tcontent\tbytes\tsha256\n")
         for name, size, sha in rows:
-            output.write("%s\t%d\t%s\n" % (name, size, sha))
+            output.write("%s\t%s\t%d\t%s\n" % (name, content(name), size, sha))
     os.replace(manifest + ".new", manifest)
     print("%s: %d files, run %s, commit %s (%s)" % (manifest, len(rows), arguments.run, commit, state))
 
