@@ -12,9 +12,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# The mode holds both scan controls, low in the functional mode and high in scan shift.
-set_case_analysis $scan_level [get_ports scan_en]
+# The mode holds scan_mode, low in the functional mode and high in scan shift and capture.
 set_case_analysis $scan_level [get_ports scan_mode]
+if {![info exists scan_enable_free]} { set scan_enable_free 0 }
+if {!$scan_enable_free} {
+  # The mode holds scan_en at the level of scan_mode. Only capture leaves it free, to time its launch.
+  set_case_analysis $scan_level [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set data_inputs [all_inputs -no_clocks]

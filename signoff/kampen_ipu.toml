@@ -18,6 +18,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
@@ -61,6 +65,27 @@ scheme = "qualified"
 from = ["u_register_port.read_hold"]
 to = ["u_register_port.reg_rdata"]
 modes = ["func"]
+reason = "read_hold is loaded before the acknowledge rises, and reg_clk takes it into reg_rdata only once u_acknowledge_sync has passed the acknowledge"
+
+# In capture, scan_mode hands both resets to the flops past their synchronizers and the mode holds them
+# inactive, so only the register port's handshake crosses between the clocks there.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge"]
+modes = ["capture"]
+reason = "the request enters clk through u_request_sync and the acknowledge returns to reg_clk through u_acknowledge_sync, as in the functional mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_address", "u_register_port.access_write_data", "u_register_port.hold_write"]
+modes = ["capture"]
+reason = "the held fields are loaded with the request and stay still until its acknowledge; clk reads them only once u_request_sync has passed the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+to = ["u_register_port.reg_rdata"]
+modes = ["capture"]
 reason = "read_hold is loaded before the acknowledge rises, and reg_clk takes it into reg_rdata only once u_acknowledge_sync has passed the acknowledge"
 
 # The chip's TopMetal2 feeds each TopMetal1 strap at both of its ends, along the block's north and south
