@@ -96,8 +96,8 @@ $(eval $(call layout_stage,3_scan_swap,scan_swap,$(RESULTS)/2_pins.odb))
 $(eval $(call layout_stage,4_pdn,pdn,$(RESULTS)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_global_place,global_place,$(RESULTS)/4_pdn.odb))
 $(eval $(call layout_stage,6_scan_stitch,scan_stitch,$(RESULTS)/5_global_place.odb $(SYNTH_DIR)/synchronizers.txt))
-$(eval $(call layout_stage,7_place,place,$(RESULTS)/6_scan_stitch.odb))
-$(eval $(call layout_stage,8_clone,clone,$(RESULTS)/7_place.odb))
+$(eval $(call layout_stage,7_place,place,$(RESULTS)/6_scan_stitch.odb flow/scan_enable.tcl))
+$(eval $(call layout_stage,8_clone,clone,$(RESULTS)/7_place.odb flow/scan_enable.tcl))
 $(eval $(call layout_stage,9_cts,cts,$(RESULTS)/8_clone.odb $(SRAM_LIBS)))
 $(eval $(call layout_stage,10_global_route,global_route,$(RESULTS)/9_cts.odb))
 $(eval $(call layout_stage,11_route,route,$(RESULTS)/10_global_route.odb))
@@ -155,8 +155,8 @@ check-floorplan: $(RESULTS)/7_place.odb
 	  $(call run_pnr,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log) || { cat $(REPORTS)/floorplan_check.txt; exit 1; }
 	@tail -1 $(REPORTS)/floorplan_check.txt
 
-# The bad case turns a covariance RAM away from the channel, swaps two feature bits and cuts a chain, and the
-# check must fail on it.
+# The bad case turns a covariance RAM away from the channel, swaps two feature bits, cuts a chain and splices
+# a chain of buffers into the scan_en tree, and the check must fail on each.
 check-floorplan-bad: $(RESULTS)/7_place.odb
 	@mkdir -p $(BUILD)/bad
 	env CHECK_DB=$(RESULTS)/7_place.odb BAD_DB=$(BUILD)/bad/bad.odb \
@@ -164,6 +164,7 @@ check-floorplan-bad: $(RESULTS)/7_place.odb
 	if env CHECK_DB=$(BUILD)/bad/bad.odb CHECK_REPORT=$(BUILD)/bad/floorplan_check.txt \
 	  $(call run_pnr,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan_bad.log); then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep "^FAIL scan_en tree" $(BUILD)/bad/floorplan_check.txt
 	@grep -c FAIL $(BUILD)/bad/floorplan_check.txt | xargs echo "failures found on the bad case:"
 
 # EQUIVALENCE

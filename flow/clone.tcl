@@ -103,6 +103,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The scan_en tree is freed for the copies, which join their originals' SCE nets, and built again after them.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
+
 # CLONE
 # The repeaters behind the register are taken out, and each group of loads gets its own copy of the flop near
 # its centre, with one new inverter where some of its loads want the complement. The copies join the scan
@@ -204,6 +212,10 @@ foreach candidate $candidates {
   lappend cloned [list $name [llength $loads] $drivers]
 }
 global_connect
+
+# SCAN ENABLE TREE
+# The copies share their originals' SCE nets, which then exceed the fanout limit.
+source flow/scan_enable.tcl
 
 # LEGALIZE AND REBUFFER
 detailed_placement

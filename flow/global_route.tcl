@@ -22,10 +22,13 @@ report_worst_slack -min >> $reports/global_route_before_repair.txt
 report_tns >> $reports/global_route_before_repair.txt
 
 # REPAIR ON ROUTES
-# Setup repair keeps the logic as the clock tree stage left it (see there).
+# Setup repair keeps the logic as the clock tree stage left it (see there). It sizes no cell down either.
+# Left free, it resized cells on paths that met for area before detailed routing, and took the driver of a
+# 600 um wire into covariance RAM 0's write data from sg13g2_a21o_2 down to sg13g2_a21o_1, which left that
+# path 0.08 ns at sign-off in release 1.1.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_size_down -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

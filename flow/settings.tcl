@@ -68,6 +68,9 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_tap_reach 1400.0
 set sram_tap_delay 0.15
 set hold_margin 0.1
+# The sign-off's slow corner takes 12% more wire capacitance than the nominal rules that the flow estimates
+# with, so setup repair on global routes keeps this much in hand for long wires.
+set route_setup_margin 0.2
 
 # ROUTING
 set route_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.05}
@@ -86,6 +89,11 @@ set clock_gate_cell sg13g2_slgcp_1
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 set core_chains 8
 set register_chain 8
+# scan_en tree: buffers by level from the pins up, the last size serving every higher level
+set scan_enable_fanout 8
+set scan_enable_max_depth 7
+set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_root sg13g2_buf_16
 
 # CLONING
 set clone_scope_lanes {*u_mac_array*}

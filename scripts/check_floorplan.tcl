@@ -376,6 +376,39 @@ dict for {name used} $scan_flops {
 }
 result [expr {$open_enable == 0}] "$open_enable scan enables not driven from scan_en"
 
+# SCAN ENABLE TREE
+# Buffers from the scan_en port to each SCE pin, every scan flop and clock gate found by its pin, and no net
+# of the tree above the fanout limit.
+proc enable_depths {net depth} {
+  global enable_depth widest_enable
+  set readers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set widest_enable [expr {max($widest_enable, [llength $readers])}]
+  foreach iterm $readers {
+    set inst [$iterm getInst]
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set output $pin }
+    }
+    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]] && $output ne ""} {
+      enable_depths [$output getNet] [expr {$depth + 1}]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      dict set enable_depth [$inst getName] $depth
+    }
+  }
+}
+set enable_depth {}
+set widest_enable 0
+enable_depths $scan_enable 0
+set unreached 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && ![dict exists $enable_depth [$inst getName]]} { incr unreached }
+}
+set depths [dict values $enable_depth]
+set deepest [expr {[llength $depths] ? [tcl::mathfunc::max {*}$depths] : 0}]
+set shallowest [expr {[llength $depths] ? [tcl::mathfunc::min {*}$depths] : 0}]
+result [expr {$unreached == 0 && [llength $depths] > 0 && $deepest <= $scan_enable_max_depth && $widest_enable <= $scan_enable_fanout}] \
+  "scan_en tree: [llength $depths] SCE pins $shallowest to $deepest buffers deep (at most $scan_enable_max_depth), $unreached not reached, widest net $widest_enable loads (at most $scan_enable_fanout)"
+
 # VERDICT
 set output [open $::env(CHECK_REPORT) w]
 set failures 0

@@ -27,4 +27,25 @@ foreach {bpin delta} [list $low $shift $high [expr {-$shift}]] {
 set out [$block findBTerm {scan_out[3]}]
 $out disconnect
 
+# CHAIN OF EIGHT BUFFERS SPLICED INTO THE SCAN_EN TREE
+set db [ord::get_db]
+set buffer [$db findMaster sg13g2_buf_1]
+set select ""
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    set select [$inst findITerm SCE]
+    break
+  }
+}
+set previous [$select getNet]
+$previous setDoNotTouch 0
+$select disconnect
+for {set link 0} {$link < 8} {incr link} {
+  set spliced [odb::dbInst_create $block $buffer scan_enable_spliced_$link]
+  [$spliced findITerm A] connect $previous
+  set previous [odb::dbNet_create $block scan_enable_spliced_$link]
+  [$spliced findITerm X] connect $previous
+}
+$select connect $previous
+
 write_db $::env(BAD_DB)
