@@ -12,13 +12,15 @@ set dbu [$block getDefUnits]
 
 # SRAM CLOCK PINS
 # The SRAMs leave the register tree while it is built. They are hung on it afterwards, far enough upstream to
-# be clocked ahead of the registers.
+# be clocked ahead of the registers. The test port's clock takes the same tap as the functional one.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
-  set pin [$inst findITerm A_CLK]
-  if {[[$pin getNet] getName] ne "clk"} { error "[$inst getName] is not clocked from clk" }
-  $pin disconnect
+  foreach pin_name {A_CLK A_BIST_CLK} {
+    set pin [$inst findITerm $pin_name]
+    if {[[$pin getNet] getName] ne "clk"} { error "[$inst getName]/$pin_name is not clocked from clk" }
+    $pin disconnect
+  }
   lappend srams $inst
 }
 
@@ -110,6 +112,7 @@ foreach sram $srams {
   set tap_net [odb::dbNet_create $block sram_clock_$index]
   [$tap findITerm X] connect $tap_net
   [$sram findITerm A_CLK] connect $tap_net
+  [$sram findITerm A_BIST_CLK] connect $tap_net
   lassign [choose_tap $sram $sram_tap_delay] net driver predicted
   hang_tap $sram $tap $net $driver
   lappend taps [list $sram $tap $sram_tap_delay $predicted]

@@ -128,14 +128,18 @@ proc guide {name box} {
 }
 
 # The feature stages stay near their pins, in the band north of the covariance pair, and the sequencer sits
-# just north of cov_ram_1.
+# just north of cov_ram_1. The memory-test controller sits west of the covariance pair at the channel's
+# height, which keeps its wires to the six collars short.
 set band_bottom [expr {$cov_1_y + $sram_height + $macro_halo}]
 set band_top [expr {$north_y - $macro_halo - $capture_depth}]
+set memory_test_right [expr {$cov_x - $macro_halo}]
 set guides [list \
   feature_stage_one {*u_feature_pipe*stage_one*} [list $core_llx $band_bottom [expr {$core_llx + $feature_reach}] $band_top] \
   feature_stage_two {*u_feature_pipe*feat_out*} [list [expr {$core_urx - $feature_reach}] $band_bottom $core_urx $band_top] \
   sequencer $sequencer_cells [list $cov_x [expr {$band_bottom + $capture_depth}] [expr {$cov_x + $sram_width}] \
-                                  [expr {$band_bottom + $capture_depth + $sequencer_depth}]]]
+                                  [expr {$band_bottom + $capture_depth + $sequencer_depth}]] \
+  memory_test $memory_test_cells [list [expr {$memory_test_right - $memory_test_size}] [expr {$centre_y - $memory_test_size / 2.0}] \
+                                      $memory_test_right [expr {$centre_y + $memory_test_size / 2.0}]]]
 foreach {name pattern box} $guides {
   set region [guide $name $box]
   set members 0
@@ -177,6 +181,33 @@ foreach inst [$block getInsts] {
         [dict get $segments $segment] addInst [$load getInst]
       }
     }
+  }
+}
+
+# Each memory-test collar stays in the strip beyond its macro's read registers, facing the test port's pins.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set bottom [expr {[$box yMax] / double($dbu) + $macro_halo + $capture_depth}]
+    set top [expr {$bottom + $collar_depth}]
+  } else {
+    set top [expr {[$box yMin] / double($dbu) - $macro_halo - $capture_depth}]
+    set bottom [expr {$top - $collar_depth}]
+  }
+  set left [expr {max([$box xMin] / double($dbu), $core_llx)}]
+  set right [expr {min([$box xMax] / double($dbu), $core_urx)}]
+  set wrapper [string range [$inst getName] 0 end-[string length .u_sram]]
+  set region [guide collar_[string map {. _} $wrapper] [list $left $bottom $right $top]]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[string match $wrapper.u_collar.* [$cell getName]]} {
+      $region addInst $cell
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no collar cells beside [$inst getName]"
   }
 }
 

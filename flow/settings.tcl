@@ -31,6 +31,9 @@ set capture_depth 40.0
 set capture_segment 75.0
 set sequencer_cells {*u_preintegrator.u_sequencer.*}
 set sequencer_depth 150.0
+set memory_test_cells {u_memory_test.*}
+set memory_test_size 240.0
+set collar_depth 40.0
 
 # PINS
 set pin_layer_west_east Metal3

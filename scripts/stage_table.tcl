@@ -2,7 +2,7 @@
 # Endpoints are taken into stages by register name. SRAM access stages are marked sram and stay out of the
 # balance window, but their slack must be positive too.
 set exponential_stages {
-  read       sram  {u_ingress.gyro_read* u_ingress.accel_read*}
+  read       sram  {u_ingress.u_sample_ram_*.read_data*}
   correct    logic {u_ingress.gyro_corrected* u_ingress.accel_corrected*}
   multiply_1 logic {u_preintegrator.u_exponential.g_multiplier*.u_multiplier.stage_rows*}
   multiply_2 logic {u_preintegrator.u_exponential.g_multiplier*.u_multiplier.product*}
@@ -14,7 +14,7 @@ set exponential_stages {
   increment  logic {u_preintegrator.u_exponential.increment* u_preintegrator.u_exponential.jacobian*}
 }
 set lane_stages {
-  read       sram  {u_preintegrator.read_data_*}
+  read       sram  {u_preintegrator.u_cov_ram_*.read_data*}
   operand    logic {LANE.u_multiplier.stage_rows*}
   product    logic {LANE.u_multiplier.product*}
   accumulate logic {LANE.accumulator*}
