@@ -30,7 +30,7 @@ export TOP
 
 .PHONY: all ci synth flow layout gds checks report picture check-floorplan check-floorplan-bad check-flow-bad equiv equiv-bad clones-bad \
         equiv-final early signoff-front signoff signoff-timing stage-slack stage-slack-bad clone-check clone-check-bad \
-        clock-report clock-report-bad utilization utilization-bad reports reports-bad handoff tools-present clean FORCE
+        clock-report clock-report-bad scan-enable-report scan-enable-report-bad utilization utilization-bad reports reports-bad handoff tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow checks report check-floorplan
@@ -243,6 +243,21 @@ clock-report-bad: $(RESULTS)/8_clone.odb scripts/clock_report.tcl $(SRAM_LIBS)
 	  $(call run_pnr,scripts/clock_report.tcl,$(LOGS)/clock_report_bad.log); then \
 	  echo "the clock report passed a database without a tree"; exit 1; fi
 	@grep -c FAIL $(BUILD)/bad/clock_report.txt | xargs echo "failures found on the bad case:"
+
+# The scan_en tree's insertion at each corner, timed in the capture mode, where scan_en is free.
+scan-enable-report: $(RESULTS)/12_final.odb scripts/scan_enable_report.tcl $(SRAM_LIBS)
+	env REPORT_STAGE=12_final REPORT_FILE=$(REPORTS)/scan_enable_report.txt FLOW_SDC=constraints/capture.sdc \
+	  $(call run_pnr,scripts/scan_enable_report.tcl,$(LOGS)/scan_enable_report.log) \
+	  || { cat $(REPORTS)/scan_enable_report.txt; exit 1; }
+	@cat $(REPORTS)/scan_enable_report.txt
+
+# The functional constraints hold scan_en at 0, so no pin sees it arrive and the report must fail.
+scan-enable-report-bad: $(RESULTS)/12_final.odb scripts/scan_enable_report.tcl $(SRAM_LIBS)
+	@mkdir -p $(BUILD)/bad
+	if env REPORT_STAGE=12_final REPORT_FILE=$(BUILD)/bad/scan_enable_report.txt FLOW_SDC=$(FUNC_SDC) \
+	  $(call run_pnr,scripts/scan_enable_report.tcl,$(LOGS)/scan_enable_report_bad.log); then \
+	  echo "the scan enable report passed with scan_en held"; exit 1; fi
+	@grep FAIL $(BUILD)/bad/scan_enable_report.txt
 
 utilization: $(RESULTS)/12_final.odb scripts/utilization.tcl
 	tclsh scripts/utilization.tcl $(RESULTS)/12_final.def $(REPORTS)/utilization.txt $(LAYOUT_LEFS) \
@@ -480,7 +495,7 @@ signoff-front:
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
 # The reports that time the layout read the sign-off's parasitics, so they and the hand-off follow its run.
 # RELEASE=1 applies the release bars.
-OWN_CHECKS := reports reports-bad power-report power-report-bad exception-report exception-report-bad worst-paths \
+OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad power-report power-report-bad exception-report exception-report-bad worst-paths \
               worst-paths-bad handoff check-views check-views-bad picture-bad equiv-final equiv-bad clones-bad \
               scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
 

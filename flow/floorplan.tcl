@@ -185,6 +185,9 @@ foreach inst [$block getInsts] {
 }
 
 # Each memory-test collar stays in the strip beyond its macro's read registers, facing the test port's pins.
+# The covariance pair faces across its channel, whose middle holds the write-back registers, so its collars
+# are left to the placer, which keeps them at the channel.
+set sram_reach [expr {$macro_halo + $capture_depth + $collar_depth}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set box [$inst getBBox]
@@ -197,6 +200,17 @@ foreach inst [$block getInsts] {
   }
   set left [expr {max([$box xMin] / double($dbu), $core_llx)}]
   set right [expr {min([$box xMax] / double($dbu), $core_urx)}]
+  set facing 0
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getName] ne $sram_master} continue
+    set other_box [$other getBBox]
+    if {$left < [$other_box xMax] / double($dbu) && $right > [$other_box xMin] / double($dbu)
+        && $bottom < [$other_box yMax] / double($dbu) + $sram_reach
+        && $top > [$other_box yMin] / double($dbu) - $sram_reach} {
+      set facing 1
+    }
+  }
+  if {$facing} continue
   set wrapper [string range [$inst getName] 0 end-[string length .u_sram]]
   set region [guide collar_[string map {. _} $wrapper] [list $left $bottom $right $top]]
   set members 0

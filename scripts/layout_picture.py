@@ -7,7 +7,10 @@ from array import array
 
 # UNITS
 # The first unit with a prefix that starts the cell name takes the cell.
+# A prefix in the form ".NAME." matches that level anywhere in the name.
 UNITS = [
+    ("memory-test controller", (255, 215, 0), ["u_memory_test."]),
+    ("memory-test collars", (139, 69, 19), [".u_collar."]),
     ("ingress", (148, 103, 189), ["u_ingress."]),
     ("window control", (227, 119, 194), ["u_window_control."]),
     ("exponential", (31, 119, 180), ["u_preintegrator.u_exponential."]),
@@ -24,6 +27,7 @@ UNITS = [
     ("register port and file", (140, 86, 75), ["u_register_port.", "u_register_file."]),
     ("feature pipe", (23, 190, 207), ["u_feature_pipe."]),
     ("clock tree buffers", (20, 20, 20), ["clkbuf_", "clkload", "sram_clock_tap"]),
+    ("scan_en tree", (0, 0, 160), ["scan_enable_"]),
 ]
 OTHER = ("other cells", (170, 170, 170))
 LEFT_OUT_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
@@ -157,7 +161,7 @@ def parse_pin(words):
 # CELLS BY UNIT
 def unit_of(name):
     for index, (label, colour, prefixes) in enumerate(UNITS):
-        if any(name.startswith(prefix) for prefix in prefixes):
+        if any(prefix in name if prefix.startswith(".") else name.startswith(prefix) for prefix in prefixes):
             return index
     return len(UNITS)
 
