@@ -3,8 +3,8 @@ set db [ord::get_db]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 # PINS ON SCAN_EN
-# Every pin that scan_en reaches through the buffers and inverters that stand on it now. Those repeaters are
-# taken out, whether repair or an earlier build of this tree put them in.
+# Every pin that scan_en reaches through the buffers, inverters and delay cells that stand on it now. Those
+# repeaters are taken out, whether repair or an earlier build of this tree put them in.
 proc enable_loads {net parity} {
   global enable_repeaters
   $net setDoNotTouch 0
@@ -13,7 +13,7 @@ proc enable_loads {net parity} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+    if {[regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[0-9]_1)$} $master]} {
       $inst setDoNotTouch 0
       lappend enable_repeaters $inst
       set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
@@ -148,20 +148,29 @@ while {[llength $items] > $scan_enable_fanout} {
   set items $next
 }
 
+# ROOT
+# In capture scan_en launches from the mean clock arrival, and the flops whose clock comes late would miss
+# hold behind the earliest branches (up to 0.05 ns at the slow corner on the first build). A delay cell
+# ahead of the root buffer shifts every branch alike, out of the 40 ns cycle's plentiful setup margin.
 set root [odb::dbInst_create $block [$db findMaster $scan_enable_root] scan_enable_root_buffer]
 set root_net [odb::dbNet_create $block scan_enable_root]
-[$root findITerm A] connect $scan_enable_net
+set delay [odb::dbInst_create $block [$db findMaster $scan_enable_hold_delay] scan_enable_delay]
+set delay_net [odb::dbNet_create $block scan_enable_delayed]
+[$delay findITerm A] connect $scan_enable_net
+[$delay findITerm X] connect $delay_net
+[$root findITerm A] connect $delay_net
 [$root findITerm X] connect $root_net
 foreach item $items { [lindex $item 2] connect $root_net }
 set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set core [$block getCoreArea]
+place_at $delay [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
 place_at $root [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
-lappend tree_names scan_enable_root_buffer scan_enable_root
+lappend tree_names scan_enable_delay scan_enable_delayed scan_enable_root_buffer scan_enable_root
 global_connect
 
 # Repair and the later stages leave the tree as it stands.
 set_dont_touch [concat $tree_names [list scan_en]]
-set scan_enable_depth [expr {$level + 1}]
+set scan_enable_depth [expr {$level + 2}]
 
 set listing [open $reports/scan_enable_tree.txt w]
 puts $listing "scan_en tree: [llength $enable_pins] pins, $scan_enable_depth buffers deep, [expr {[llength $tree_names] / 2}] buffers"

@@ -389,7 +389,7 @@ proc enable_depths {net depth} {
     foreach pin [$inst getITerms] {
       if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set output $pin }
     }
-    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]] && $output ne ""} {
+    if {[regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]] && $output ne ""} {
       enable_depths [$output getNet] [expr {$depth + 1}]
     } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
       dict set enable_depth [$inst getName] $depth
