@@ -321,8 +321,8 @@ reports-bad: stage-slack-bad clone-check-bad clock-report-bad utilization-bad
 # sign-off times it, so that their slacks equal its own. The router's timer put port paths up to 0.14 ns and
 # register paths up to 0.05 ns away from the sign-off's on the same SPEF. SIGNOFF_SPEF names the parasitics
 # folder of a sign-off run on this layout.
-TIMING_MODES := func shift
-WORST_PARTS := setup hold shift
+TIMING_MODES := func shift capture
+WORST_PARTS := setup hold shift capture capture_hold
 SIGNOFF_SPEF ?= $(BUILD)/signoff/parasitics
 SIGNOFF_TIMER := openroad -no_init -no_splash -threads $(THREADS) -exit
 

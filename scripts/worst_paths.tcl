@@ -4,7 +4,9 @@ switch $part {
   setup { set mode func; set corner slow }
   hold { set mode func; set corner fast }
   shift { set mode shift; set corner slow }
-  default { error "unknown part $part, not setup, hold or shift" }
+  capture { set mode capture; set corner slow }
+  capture_hold { set mode capture; set corner fast }
+  default { error "unknown part $part, not setup, hold, shift, capture or capture_hold" }
 }
 set mode_sdc constraints/$mode.sdc
 set libs [set ${corner}_libs]
@@ -127,13 +129,13 @@ if {$part eq "setup"} {
 }
 
 # HOLD
-if {$part eq "hold"} {
-  if {[table $output "Worst five hold paths" [worst min 5 {}]]} { lappend empty hold }
+if {$part in {hold capture_hold}} {
+  if {[table $output "Worst five hold paths" [worst min 5 {}]]} { lappend empty $part }
 }
 
-# SHIFT BOUND
+# SHIFT AND CAPTURE BOUNDS
 # The worst path of each kind of check, clock pair and bound, and the full report of the worst of all.
-if {$part eq "shift"} {
+if {$part in {shift capture}} {
   set paths [worst max 1000 {}]
   set groups {}
   foreach path $paths {
@@ -150,10 +152,10 @@ if {$part eq "shift"} {
   }
   puts $output ""
   if {![llength $paths]} {
-    lappend empty shift
+    lappend empty $part
   } else {
     lassign [lindex $paths 0] slack role start end
-    puts $output "Worst setup path in shift\n"
+    puts $output "Worst setup path in $mode\n"
     set end_object [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
     with_output_to_variable text [list report_checks -path_delay max -to $end_object -format full -digits 3]
     puts $output $text
