@@ -34,14 +34,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan twins after the floorplan and stitched by location after global placement"
 
-# The rtl check pairs registers by name. On the release 1.1 layout (run S7) it found no partner for the
-# lanes' tag stages, which hold equal values in all three lanes, and read everything that they feed as
-# different (2,523 registers and 73 SRAM inputs). Release 1.0's layout passed without this entry, and run S1
-# had failed in the same way before it.
-[[retimed]]
-registers = ["u_preintegrator.u_sequencer.*", "u_preintegrator.u_mac_array.*", "u_preintegrator.u_delta_state.*"]
-reason = "synthesis keeps every register, but the check finds no partner by name for the lanes' tag stages, which are equal in all lanes; the project's equivalence job proves the RTL equal to the synthesized, placed and folded final netlists, and what these registers feed rests on the random runs"
-
 [[timing.macro_pin]]
 name = ["*u_sram/A_DOUT*"]
 reason = "the SRAM view gives A_DOUT a max_capacitance of 6.4e-14 pF, which no wire meets; the pin's own tables reach 0.064 pF"
@@ -143,3 +135,9 @@ fails = "bench:run/test=stall"
 [[goal]]
 figure = "power_mw"
 max = 48
+
+# RELEASE 1.2
+# the memory test of all six SRAMs, as the bench counts it
+[[goal]]
+figure = "bench_memory_test_cycles"
+max = 8000
