@@ -149,9 +149,11 @@ while {[llength $items] > $scan_enable_fanout} {
 }
 
 # ROOT
-# In capture scan_en launches from the mean clock arrival, and the flops whose clock comes late would miss
-# hold behind the earliest branches (up to 0.05 ns at the slow corner on the first build). A delay cell
-# ahead of the root buffer shifts every branch alike, out of the 40 ns cycle's plentiful setup margin.
+# In capture scan_en launches from the mean clock arrival of either clock, and reg_clk's short tree puts
+# that launch about 0.7 ns ahead of clk's at the fast corner, so the flops whose clock comes late would miss
+# hold behind the earliest branches (up to 0.05 ns at the slow corner and 0.017 ns at the fast one in the
+# first builds). A delay cell ahead of the root buffer shifts every branch alike, out of the 40 ns cycle's
+# plentiful setup margin.
 set root [odb::dbInst_create $block [$db findMaster $scan_enable_root] scan_enable_root_buffer]
 set root_net [odb::dbNet_create $block scan_enable_root]
 set delay [odb::dbInst_create $block [$db findMaster $scan_enable_hold_delay] scan_enable_delay]

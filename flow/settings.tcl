@@ -97,7 +97,7 @@ set scan_enable_fanout 8
 set scan_enable_max_depth 7
 set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable_root sg13g2_buf_16
-set scan_enable_hold_delay sg13g2_dlygate4sd2_1
+set scan_enable_hold_delay sg13g2_dlygate4sd3_1
 
 # CLONING
 set clone_scope_lanes {*u_mac_array*}
