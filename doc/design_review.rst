@@ -257,3 +257,142 @@ statement of work, the plan and that section. Its findings are 19 to 26.
      - The sign-off proves such mutants equivalent and replaces them; a stuck
        enable is not testable by scan and is listed in the integration notes
      - mutants check of the release run
+
+Release 1.2 production test
+---------------------------
+
+The plan's section on release 1.2 was reviewed once, and findings 27 to 31
+were fixed in the plan before design work. The detailed design in the
+specification (sections Memory test, Floorplan, Clock tree, clock gating and
+scan, Sign-off modes) and the interface specification (Register map, Memory
+test) was then reviewed once more, by a reviewer who received only the
+statement of work, the plan and those sections. Its findings are 32 to 41.
+Test names are testbench runs (``+test=NAME``) unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 35 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Test reads never load the gated SRAM read register
+     - high
+     - The read register's gate opens on ``read_done``, a one-cycle-late copy
+       of the unit's read strobe or of the test port's read
+     - registers (healthy test, done with no fail bit); replay (the test
+       after a non-zero functional read from every macro)
+   * - 28
+     - The macro allows no access in the cycle before or after
+       ``A_BIST_EN`` changes
+     - high
+     - A fixed hand-over sequence, counted at the collars' depth; busy,
+       done, ``imu_ready`` and the test's gates change only after the last
+       collar took the final idle command
+     - RTL assertions at all six macros; saturate (a sample offered in the
+       first cycle after done, then a one-sample reintegration against the
+       model)
+   * - 29
+     - The end of the test clears registers behind gates that open only on
+       their own loads
+     - high
+     - The clear of ``live_first`` joins its gate's enable; the other
+       cleared registers are on the free clock
+     - period8 (256 samples, the test, reintegrations of 1 and 256 samples
+       rejected, then new windows against the model)
+   * - 30
+     - In ``capture`` both clocks pulse and the crossings keep no hold check
+     - medium
+     - The capture procedure pulses one domain at a time or masks the
+       captures across domains; the integration notes state the rule
+     - capture mode's slack at every corner and its exception report in the
+       release run
+   * - 31
+     - On healthy memories a broken March order or background passes
+     - medium
+     - A command MISR and a read MISR whose healthy value the model gives,
+       and the operation number of the first failure
+     - registers (signature and self-checks against the model); model tests;
+       mutants check of the release run
+   * - 32
+     - The functional SRAM inputs (``A_ADDR``, ``A_DIN``, ``A_BM``,
+       ``A_WEN``, ``A_REN``, ``A_MEN``) end at a black box for scan, and the
+       memory test reaches the arrays only through the test port, so a
+       stuck functional pin escapes both
+     - high
+     - Not fixed in the design. The integration notes give a functional
+       production pattern (a fixed window reintegrated and its factor
+       compared with the model) that drives every functional SRAM input
+     - replay and workload (bit-exact factors); no fault simulation of that
+       pattern was run (open)
+   * - 33
+     - The self-check flipped every read of one address, so only step 1
+       could be reached, and the comparison and reporting of steps 2 to 12
+       went unchecked
+     - medium
+     - A ``STEP`` field: the flip acts on one read of one step
+     - registers (self-checks in steps 1, 3, 5, 9, 10 and 12 against the
+       model's operation numbers)
+   * - 34
+     - In scan shift and capture the collars' enable flops take chain data,
+       so a macro could be handed to its test port next to a functional
+       access
+     - medium
+     - ``A_BIST_EN`` is the enable flop and not ``scan_mode``
+     - RTL assertion that the test port is idle while no test runs;
+       four-state run
+   * - 35
+     - A start lost in a register-port reset leaves ``DONE`` from an earlier
+       test, and an aborted test leaves ``DONE`` at 0 forever, so polling for
+       ``DONE`` misleads; no register showed whether a start would be
+       accepted
+     - medium
+     - ``STARTS`` counts accepted starts, ``IDLE`` shows the acceptance
+       condition, and the procedure polls ``BUSY`` and then reads ``DONE``
+     - reset_core and reset_reg (resets in mid-test); registers and windows
+       (``IDLE`` with each refusal)
+   * - 36
+     - A flop that samples a gate's enable misses a stuck enable pin branch
+       or latch inside the gate cell
+     - medium
+     - A flop behind every gate that toggles with ``scan_mode``, so any
+       gated pulse shows in capture
+     - scan flush through every chain; four-state run
+   * - 37
+     - The checkerboard ``a[0] xor i[0]`` is logical; the macro's column
+       multiplexing puts equal values in some neighbouring cells
+     - medium
+     - Not fixed: the plan asks for alternate bits inverted on alternate
+       addresses, and the kit's views do not give this macro's physical bit
+       map. Listed as open in the integration notes
+     - none (open)
+   * - 38
+     - The ``scan_en`` tree had no stated depth, insertion delay or cells
+     - medium
+     - The specification gives its depth, cells and insertion delay at each
+       corner, and the floorplan check holds its depth
+     - floorplan check and its bad case; capture mode's slack and the
+       sign-off's electrical check
+   * - 39
+     - The controller's broadcast and return wires were understated
+     - low
+     - Controller and collars are placed by guides; the distances are given
+       from the layout
+     - routed slack of the memory-test paths in the release run
+   * - 40
+     - The comparator's buffers switch on every functional read
+     - low
+     - AND gates enabled only while a test runs take the read register
+     - the sign-off's power figure of the release run
+   * - 41
+     - ``read_done`` decoded from the macro's pins adds loads on functional
+       SRAM nets
+     - low
+     - The functional half of ``read_done`` is the unit's own read strobe,
+       as in release 1.1, and an RTL assertion checks that it equals the
+       macro's functional read
+     - RTL assertion ``read_request_matches_port``; slack of the SRAM input
+       paths in the release run

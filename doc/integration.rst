@@ -150,9 +150,11 @@ func     7.30 ns, ``scan_en`` and      20.0 ns                         ``kampen_
          ``scan_mode`` held at 0
 shift    40 ns (25 MHz), ``scan_en``   40 ns                           ``kampen_ipu_shift.sdc``
          and ``scan_mode`` held at 1
+capture  40 ns (25 MHz), ``scan_mode`` 40 ns                           ``kampen_ipu_capture.sdc``
+         held at 1, ``scan_en`` free
 =======  ============================  ==============================  ================
 
-Both modes use 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
+All modes use 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
 The block was closed against these port budgets in the functional mode:
 
 =============================================  =========  ===========  ============
@@ -178,9 +180,10 @@ end are clocked level with the block's registers sees the budgets as stated.
 The Liberty views hold the same requirement relative to the clock pin, with
 the insertion delay, so chip timing with the views needs no correction. The
 resets are asynchronous and are bounded at 7.3 ns to their synchronizers in
-the functional mode, with no hold check. In scan shift every port has 10 ns
-in and out of the 40 ns period, and the resets are held inactive (1) by case
-analysis, as the tester must hold them through the shift.
+the functional mode, with no hold check. In scan shift and capture every port,
+``scan_en`` included in capture, has 10 ns in and out of the 40 ns period,
+and the resets are held inactive (1) by case analysis, as the tester must
+hold them through the test.
 
 Resets
 ------
@@ -240,14 +243,26 @@ traced from the final netlist and listed in ``scan_chains.txt`` with the first
 and last flop of each chain. In run S9 chains 0 to 7 held 1,040 to 1,158 flops
 each and chain 8 held 79, 8,565 flops in all.
 
-* ``scan_en`` selects shift. It has its own buffer tree and also drives the
-  test enable of every clock gate, so the clocks reach every flop during shift.
+* ``scan_en`` selects shift. It drives every scan flop's scan enable and the
+  test enable of every clock gate, so the clocks reach every flop during
+  shift, through a planned tree, 6 cells deep to all 9,358 pins, with an
+  insertion of 1.70 to 2.79 ns at the slow corner and 0.78 to 1.36 ns at the fast one
+  (run S10, ``scan_enable_report.txt``).
 * ``scan_mode`` bypasses both reset synchronizers, so the tester drives every
-  reset directly. It must be high for the whole test.
-* Shift is signed off at 25 MHz on both clocks.
-* No capture mode is signed off. Capture at speed, or with ``scan_mode`` high
-  and ``scan_en`` low, is untimed, and the chip's test plan must time it
-  before it relies on it.
+  reset directly. It must be high for the whole test. It also holds every
+  SRAM on its functional port (``A_BIST_EN`` low).
+* Shift and capture are signed off at 25 MHz on both clocks. In capture
+  ``scan_en`` is a timed input with 10 ns each way, timed against both clocks,
+  so the tester must give ``clk`` and ``reg_clk`` the same edges when it moves
+  ``scan_en``.
+* The crossings between ``clk`` and ``reg_clk`` have no hold check in capture.
+  The pattern generator must pulse ``clk`` and ``reg_clk`` in separate capture
+  cycles, or mask every flop that captures from the other domain (the
+  handshake's synchronizers, held fields and read hold register).
+* Every clock gate drives a flop of its own (``gate_observed``) that toggles
+  on each gated pulse while ``scan_mode`` is high, so a gate stuck open or
+  closed shows in capture. The pattern generator treats them as ordinary
+  scan flops.
 * In functional use both scan controls must be held at 0, and the scan
   outputs carry no defined value.
 
@@ -255,13 +270,33 @@ SRAMs
 -----
 
 The block holds six ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros, each behind
-the ``sram_256x48`` wrapper, which ties every test input (``A_BIST_*``)
-inactive and ``A_DLY`` to 1. The block therefore gives no memory-test access
-at all: no BIST port, no bypass and no direct access to the arrays. Scan
-captures each SRAM's read data in the registers at its outputs, but the arrays
-themselves and the paths into the macro inputs are not tested through this
-block. This is a limit that the chip's test plan must accept or cover by
-other means.
+the ``sram_256x48`` wrapper with its read register and a memory-test collar.
+A built-in memory test checks all six arrays in parallel through their test
+ports: March C- with a solid and a checkerboard background, then a step that
+checks the bit mask. The chip runs it through the register port.
+
+#. Write ``CONTROL`` = 0, receive every factor still in the slots, and wait
+   until ``MEMTEST_STATUS.IDLE`` reads 1.
+#. Read ``MEMTEST_STATUS.STARTS``, then write 0x4D425354 to
+   ``MEMTEST_COMMAND``. Read ``STATUS``: if ``TEST_REFUSED`` is set, clear it
+   and start again.
+#. Poll ``MEMTEST_STATUS`` until ``BUSY`` reads 0. The test takes 5,895
+   ``clk`` cycles, 43.0 us at 137 MHz, so a poll at 50 us normally finds it
+   done. ``STARTS`` must have advanced by one and ``DONE`` must read 1.
+#. ``FAILED`` at 0 and ``MEMTEST_SIGNATURE`` = 0xA44E0E29 pass the memories.
+   Otherwise ``MEMTEST_FAIL_LOCATION`` and ``MEMTEST_FAIL_OP`` give the first
+   failing macro, address, step and operation.
+#. To check the comparators and the reporting, repeat with
+   ``MEMTEST_SELF_CHECK`` set to a macro, bit, address and step: that macro
+   must fail at that read, with the same signature.
+
+The test overwrites every SRAM and leaves the block as after a core reset
+with the configuration kept. The interface specification (section Memory test)
+gives the registers, the refusal rules and the resets. Scan holds every macro
+on its functional port, so the functional SRAM inputs are not observed by
+scan and the memory test does not reach them. A functional pattern covers
+them: a fixed window loaded through the IMU port, reintegrated and its factor
+compared on the stream with the model's.
 
 Checks of the views
 -------------------
@@ -306,12 +341,13 @@ Open weaknesses
   from the measured design. The sign-off's power figure overstates the scan
   flops' internal power (README, section Open weaknesses), so the powers
   above are on the high side.
-* The Liberty views are of the functional mode only. The layout tool leaves
-  path exceptions with ``-through`` or ``-to`` out of them, which can only
-  make them tighter than the block's own timing.
-* The block gives no memory-test access, and no scan capture mode is signed
-  off.
-* Each clock gate opens in shift through its test enable on ``scan_en``. A
-  gate enable stuck at 1 changes only power, because every gated register
-  keeps its own load condition, so scan patterns can't detect it. A gate
-  enable stuck at 0 shows in capture.
+* The layout tool leaves path exceptions with ``-through`` or ``-to`` out of
+  the Liberty views, which can only make them tighter than the block's own
+  timing.
+* No fault simulation of the functional SRAM pattern was run, so its
+  coverage of the functional SRAM inputs is not known.
+* The memory test's checkerboard is logical (alternate data bits, inverted on
+  alternate addresses). The kit's views do not give the macro's physical bit
+  map, so neighbouring cells may hold equal values in that step.
+* The Liberty views cover the functional mode only. Chip timing of shift and
+  capture uses the netlist, the SPEF and the mode's SDC.

@@ -116,7 +116,7 @@ Address  Name                  Access  Reset value  Content
 0x1D     NOISE_ACCEL_BIAS      RW      0            [23:0] Q9.14
 0x20     MEMTEST_COMMAND       WO      0            [31:0] key 0x4D425354 starts the memory test
 0x21     MEMTEST_SELF_CHECK    RW      0            [0] ENABLE, [3:1] MACRO, [9:4] BIT, [17:10] ADDRESS, [21:18] STEP
-0x22     MEMTEST_STATUS        RO      0            [0] BUSY, [1] DONE, [2] FAILED, [13:8] FAIL per macro, [19:16] STARTS
+0x22     MEMTEST_STATUS        RO      0x8          [0] BUSY, [1] DONE, [2] FAILED, [3] IDLE, [13:8] FAIL per macro, [19:16] STARTS
 0x23     MEMTEST_FAIL_LOCATION RO      0            [7:0] address, [11:8] step, [14:12] macro, [31] VALID
 0x24     MEMTEST_FAIL_OP       RO      0            [12:0] operation number of the first failure
 0x25     MEMTEST_SIGNATURE     RO      0            [31:0] signature of the last test
@@ -141,7 +141,6 @@ Bit  Name                   Access  Meaning
 4    SLOTS_FULL             RO      all four factor slots hold factors
 5    TEST_REFUSED           RW1C    a memory-test start was refused
 6    TESTING                RO      the memory test is running
-7    IDLE                   RO      the integration path is idle, so a memory-test start would be accepted
 ===  =====================  ======  ==================================================
 
 ``WINDOW_CYCLES`` counts ``clk`` cycles from the cycle in which the last
@@ -220,8 +219,13 @@ the next factor is the first of its slot sequence, as after a core reset. The
 configuration registers and the ``STATUS`` bits other than ``TESTING`` keep
 their values, so a reintegration started right after the test is rejected
 because no samples are stored. ``imu_ready`` rises in the cycle after the test
-ends, and ``MEMTEST_CYCLES`` holds the number of ``clk`` cycles from the cycle
-in which the start was taken to the last cycle in which ``BUSY`` was 1.
+ends, and ``MEMTEST_CYCLES`` holds the number of ``clk`` cycles in which the
+test was busy, from the cycle after the start was taken. ``imu_ready`` is low
+for exactly that many cycles when no sample was taken in the cycle before the
+start and none waits, and for one cycle more when one was. Fail bits and the first
+failure can be read as soon as they are found; ``DONE``, the signature and
+``MEMTEST_CYCLES`` are loaded in the test's last cycle, and the signature reads
+0 while the test runs.
 
 ``FAILED`` is the or of the six fail bits. Fail bit n belongs to macro n:
 0 and 1 are the gyro and accelerometer sample RAMs, 2 and 3 the covariance
@@ -239,7 +243,8 @@ that macro failing first at that read, with the signature of a healthy test.
 The operation numbers are given in the Kampen-IPU specification (section
 Memory test).
 
-The test takes about 5,900 ``clk`` cycles (43 us at 137 MHz). A procedure:
+The test takes 5,895 ``clk`` cycles (43.0 us at 137 MHz), one more if a
+sample waits in the IMU holding register when it starts. A procedure:
 
 #. Write ``CONTROL`` = 0. The open live window is discarded at the next
    sample boundary (section Requests on one resource). Receive every factor

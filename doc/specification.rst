@@ -867,6 +867,25 @@ cells without buffers and ties, 48,347 logic cells and 8,403 registers, and
 by 24 (gates and enables), and the top level's glue shrank by 65. The planned
 size is 56,750 cells from release 1.1 on.
 
+Release 1.2 adds the memory test and the gate observation flops. Its
+synthesis gives 60,869 cells without buffers and ties, 51,712 logic cells and
+9,157 registers, and 64,087 cells with them (run S10), 4,119 more than
+release 1.1.
+
+========================================  ======  ==========  =======
+Added in release 1.2                      Logic   Registers   Total
+========================================  ======  ==========  =======
+memory-test controller ``u_memory_test``  916     429         1,345
+six collars and ``read_done`` flops       1,561   276         1,837
+observation flop of each of 43 gates      0       43          43
+register file (memory-test registers)     39      26          65
+========================================  ======  ==========  =======
+
+The collars are counted as the growth of the six wrappers, less the 288
+read-register flops that moved in from their units. The rest, about 830
+cells, is synthesis noise in unchanged units. The layout adds the
+``scan_en`` tree's 1,316 buffers.
+
 Memories
 --------
 
@@ -1065,21 +1084,24 @@ controller counts the sequence at the collars' depth:
 
 While the test runs, reintegration commands are refused (``REJECTED``), a new
 start is refused (``TEST_REFUSED``), and the feature bus, the register port and
-``COMMIT`` work as usual. The whole test takes about 5,900 cycles (43 us), the
-operations plus the hand-over and the pipeline's fill. The testbench prints
-the exact figure.
+``COMMIT`` work as usual. The whole test takes 5,895 cycles (43.0 us): one to
+drain the holding register, one idle cycle with the test port enabled, the
+5,888 operations, and five more for the two closing idle commands and the
+last read's result. A sample that waits in the holding register adds one.
 
 End of test and resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The end of the test leaves the block as after a core reset, with the
 configuration registers kept: ``SAMPLE_COUNT`` and ``STORED_SAMPLES`` are 0,
-the live window state and the factor slots are empty, and the slot pointers
-of the factor writer and the stream are back at slot 0. The status bits
-``REJECTED``, ``SATURATED`` and ``CORE_RESET`` keep their values. Several of
-these registers sit behind release 1.1 gates that open only on their own
-loads, so the end-of-test clear joins each such gate's enable. It is the only
-synchronous clear of the block.
+the window control is idle with no live window open, the factor slots are
+empty, and the slot pointers and the factor sequence number of the factor
+writer and the stream are back at their reset values. The status bits
+``REJECTED``, ``SATURATED`` and ``CORE_RESET`` keep their values. Of these
+registers only the live window's first sample number (``live_first``) sits
+behind a release 1.1 gate that opens only on its own loads, so the end-of-test
+clear joins that gate's enable; the others are on the free clock. The clear
+is the only synchronous clear of the block.
 
 A core reset during the test aborts it. It clears the controller and the
 collars asynchronously, so ``A_BIST_EN`` falls at once and every macro is
@@ -1150,12 +1172,14 @@ AXI4-Stream port are at the top.
 * The feature bus runs straight across the band north of the covariance pair
   on Metal5 and Metal3. Its first stage sits within about 300 um of the west
   edge and its second within about 300 um of the east edge.
-* Each memory-test collar sits in the strip in front of its macro's pin edge,
-  beside the read register, so the 48 data and mask pins of the test port are
-  driven from a few flops over short wires. The controller sits at the centre
-  of the die, west of the covariance channel, which keeps its longest broadcast
-  and return wires (to the corner macros) near 1.2 mm, well inside one cycle
-  with repeaters. It is placed by a guide, like the read registers.
+* The memory-test collars of the four corner macros sit by guides in a
+  40 um strip beyond their read registers, so the 48 data and mask pins of
+  each test port are driven from a few flops over short wires. The collars of
+  the covariance pair are left to the placer, because the middle of the
+  channel holds the write-back registers, and they settle at the channel. The
+  controller sits by a guide west of the covariance pair at the channel's
+  height, so its broadcast and return wires to the corner macros are 1.2 to
+  1.9 mm long, well inside one cycle with repeaters.
 * Macros have a 20 um halo. Soft blockages cover the mouths of the channels
   beside the SRAMs.
 * Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
@@ -1251,13 +1275,15 @@ Clock tree, clock gating and scan
   and kept out of repair: one buffer next to the pin, then branches by region,
   each buffer with at most 8 loads placed at the centre of its loads. It
   reaches every scan flop's ``SCE`` and every clock gate's test enable in at
-  most 7 buffers. The floorplan check fails a deeper tree. Its depth and
+  most 7 cells. The floorplan check fails a deeper tree. Its depth and
   insertion delay at each corner are given under Scan capture.
-* Every clock gate's enable is sampled by a scan flop of its own on the gate's
-  input clock (``enable_observed`` in the ``clock_gate`` wrapper). The flop
-  loads nothing in functional use; in capture it shows an enable stuck at 1,
-  which no gated register can show, because each keeps its own load
-  condition.
+* Every clock gate drives one scan flop of its own (``gate_observed`` in the
+  ``clock_gate`` wrapper) whose input is its own output xor ``scan_mode``. In
+  functional use it holds its value. In capture it toggles on every pulse of
+  the gated clock, so a gate that pulses when its enable is low, from an
+  enable net, the gate's enable pin or its latch stuck at 1, shows in the
+  captured state, and so does a gate that never opens. No gated register can
+  show such a fault, because each keeps its own load condition.
 * Registers in the lanes and the sequencer that drive more than 24 loads after
   placement are cloned. The list of cloned registers with their loads is a
   hand-off report, and equivalence must hold after cloning.
@@ -1336,7 +1362,8 @@ in this release.
 Every gate takes ``clk`` itself, never the output of another gate. Every
 enable is decoded from flops with an asynchronous reset, and no enable source
 sits behind the gate that it drives. The gated registers have an asynchronous
-reset or none, and none has a synchronous clear.
+reset or none. The only synchronous clear behind a gate is the memory test's
+clear of ``live_first``, which is in that gate's enable.
 
 Measured on the layout of release 1.1 (run S9), the block draws 41.5 mW, 17.6
 mW less than release 1.0. The lane gates saved 9.1 mW, the SRAM read and
@@ -1377,4 +1404,30 @@ crossings between ``clk`` and ``reg_clk`` keep their bounds
 capture procedure pulses one clock domain at a time. The pattern generator
 must therefore either pulse ``clk`` and ``reg_clk`` in separate capture
 cycles, or mask the flops that capture across domains (integration notes).
-The reset ports are held at 1, as in ``shift``.
+The reset ports are held at 1, as in ``shift``. Because ``scan_en`` reaches
+both domains, the crossings' bounds and their removed hold checks start at the
+handshake registers, and ``scan_en`` is timed against both clocks, which the
+tester drives from the same edges.
+
+The ``scan_en`` tree of the release layout (run S10) starts with a delay
+cell (``sg13g2_dlygate4sd3_1``) and a ``sg13g2_buf_16`` at the pin, with four
+levels of ``sg13g2_buf_4`` to ``sg13g2_buf_16`` below them, 1,341 cells in
+all, each with at most 8 loads. Every one of the 9,358 ``SCE`` pins is 6 cells
+from the port. In capture ``scan_en`` launches from the mean clock arrival of
+either clock, and ``reg_clk``'s short tree puts its launch about 0.7 ns ahead
+of ``clk``'s at the fast corner, so the late-clocked ``clk`` flops missed hold
+by up to 0.05 ns without the delay cell (run I2). The delay shifts every
+branch alike, out of the capture cycle's setup margin. The insertion from the
+port is:
+
+=======  ===============  ===============
+Corner   Earliest (ns)    Latest (ns)
+=======  ===============  ===============
+slow     1.697            2.790
+typical  1.116            1.895
+fast     0.776            1.360
+=======  ===============  ===============
+
+The scan enable report fails at more than 3 ns at the slow corner, which
+leaves the 40 ns capture cycle its margin. In release 1.1 the chain that
+repair built was up to 21 buffers deep and took 0.40 to 8.05 ns.
