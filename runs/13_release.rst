@@ -10,7 +10,7 @@ every run, check and expected value of the 1.1 testbench stays.
 
 State: ``make signoff RELEASE=1 THREADS=4 RUN=S10`` in a fresh clone of commit
 995d7cc, with an empty build folder and a bare environment (only ``PATH``,
-an empty ``HOME`` and ``TERM``). S10 was still running when this record was written; its verdict is added when it ends.
+an empty ``HOME`` and ``TERM``). S10's final DEF is byte for byte G5's, so G5's figures are those of the release layout. S10 was still running when this record was written; its verdict is added when it ends.
 
 ``runs/signoff.csv`` was renewed before S10 by ``--record`` in a run of its
 own (G5) on the work-tree build of f5fbf26, whose RTL, constraints and flow
