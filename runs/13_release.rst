@@ -10,7 +10,22 @@ every run, check and expected value of the 1.1 testbench stays.
 
 State: ``make signoff RELEASE=1 THREADS=4 RUN=S10`` in a fresh clone of commit
 995d7cc, with an empty build folder and a bare environment (only ``PATH``,
-an empty ``HOME`` and ``TERM``). S10's final DEF is byte for byte G5's, so G5's figures are those of the release layout. S10 was still running when this record was written; its verdict is added when it ends.
+an empty ``HOME`` and ``TERM``). S10's final DEF is byte for byte G5's, so G5's figures are those of the release layout. S10 passed every check that it finished, with the release bars: lock,
+design, size, structure, crossings, grid, placement, antenna, lvs, macros,
+parasitics, electrical, corners, slack (51 of 51, capture included), coverage,
+routing, bench (16 of 16), drc, exceptions, clocks, constrained, sdc, equiv,
+power, gatesim, ir, mutants, rtl (7 of 7 with no ``[[retimed]]`` entry, 378
+of 29,676 compare points on random cycles) and goals (10 of 10), with frozen,
+rebuilt and levels not applicable. The faults check and the record check had
+not ended 65 minutes into the sign-off, when the run was stopped with the end
+of the working session, so S10 has no verdict, the project's own checks did
+not run after it, and release 1.2 is not signed off. Its own checks passed on
+G5's build, whose final DEF S10 repeated. The mutants left three survivors:
+``sequencer.sv:409`` and ``multiplier_24x24.sv:38`` (as in release 1.1) and
+``factor_writer.sv:179`` (factor RAM 0's enable stuck at 1, caught only by an
+RTL assertion). A first attempt of S10 in a clone outside the workspace was
+stopped after ten minutes, because the lock comparison had nothing to read
+there.
 
 ``runs/signoff.csv`` was renewed before S10 by ``--record`` in a run of its
 own (G5) on the work-tree build of f5fbf26, whose RTL, constraints and flow
@@ -140,7 +155,7 @@ The ``[[retimed]]`` entry of release 1.1 was dropped, because its reason no
 longer holds: the rtl check pairs every register by name on this layout.
 Run Q1 (``signoff --only rtl`` on I2's layout, with a copy of the
 configuration without the entry) and Q2 (the same on G4's layout) passed 7 of
-7 items. The release run S10 runs the rtl check without the entry.
+7 items. S10's rtl check passed without the entry too.
 
 What failed or was not run
 --------------------------
@@ -152,8 +167,9 @@ What failed or was not run
   placer.
 * G4 was stopped after its slack check failed (capture hold at the fast
   corner).
-* Not run on the release 1.2 GDS: the kit's extra DRC rules and the stricter
-  antenna deck (both were clean on the release 1.1 geometry, D2).
+* The kit's extra DRC rules (run D3, on G5's GDS) and the stricter antenna
+  deck had not ended at the stop, and have no result for release 1.2; a first
+  antenna run lost its report to a relative path.
 * No fault simulation of the functional SRAM pattern (design review finding
   32), and the checkerboard stays logical (finding 37).
 * The faults check (run F1, on I2's work tree) passed 4 of 4 in 4,361 s.

@@ -264,3 +264,66 @@ compared with it.
      - 0
      - 0
      - 1,117,961
+   * - I1 (`13_release.rst`)
+     - 859b17d work tree
+     - GDS, 12 sign-off groups
+     - +0.493
+     - -
+     - +0.039 (capture, fast)
+     - 0
+     - -
+     - -
+   * - I2 (`13_release.rst`)
+     - acdd450 work tree
+     - GDS, 24 passed, slack failed (capture hold)
+     - +0.380
+     - -
+     - -0.048 (capture, slow)
+     - 0
+     - -
+     - -
+   * - Q1 (`13_release.rst`)
+     - I2's layout, no [[retimed]]
+     - rtl check only, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - G4 (`13_release.rst`)
+     - fbf4743 work tree
+     - record run stopped: capture hold at fast
+     - -
+     - -
+     - -0.017 (capture, fast)
+     - 0
+     - -
+     - -
+   * - Q2 (`13_release.rst`)
+     - G4's layout, no [[retimed]]
+     - rtl check only, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - G5 (`13_release.rst`)
+     - f5fbf26 work tree, --record
+     - GDS, 25 passed
+     - +0.528
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 1,221,971
+   * - S10 (`13_release.rst`)
+     - 995d7cc, clean checkout, release bars
+     - 31 checks passed, stopped before faults and record ended
+     - +0.528
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 1,221,971
