@@ -1,4 +1,4 @@
-S10: release 1.2, production test
+S11: release 1.2, production test
 =================================
 
 Release 1.2 makes the block testable in production: a built-in memory test of
@@ -8,24 +8,31 @@ the sign-off times at each corner. The function, cycle counts, clock, outline,
 the power goal of at most 48 mW and every target of release 1.1 are kept, and
 every run, check and expected value of the 1.1 testbench stays.
 
-State: ``make signoff RELEASE=1 THREADS=4 RUN=S10`` in a fresh clone of commit
-995d7cc, with an empty build folder and a bare environment (only ``PATH``,
-an empty ``HOME`` and ``TERM``). S10's final DEF is byte for byte G5's, so G5's figures are those of the release layout. S10 passed every check that it finished, with the release bars: lock,
-design, size, structure, crossings, grid, placement, antenna, lvs, macros,
-parasitics, electrical, corners, slack (51 of 51, capture included), coverage,
-routing, bench (16 of 16), drc, exceptions, clocks, constrained, sdc, equiv,
-power, gatesim, ir, mutants, rtl (7 of 7 with no ``[[retimed]]`` entry, 378
-of 29,676 compare points on random cycles) and goals (10 of 10), with frozen,
-rebuilt and levels not applicable. The faults check and the record check had
-not ended 65 minutes into the sign-off, when the run was stopped with the end
-of the working session, so S10 has no verdict, the project's own checks did
-not run after it, and release 1.2 is not signed off. Its own checks passed on
-G5's build, whose final DEF S10 repeated. The mutants left three survivors:
-``sequencer.sv:409`` and ``multiplier_24x24.sv:38`` (as in release 1.1) and
-``factor_writer.sv:179`` (factor RAM 0's enable stuck at 1, caught only by an
-RTL assertion). A first attempt of S10 in a clone outside the workspace was
-stopped after ten minutes, because the lock comparison had nothing to read
-there.
+State: ``make signoff RELEASE=1 THREADS=4 RUN=S11 HANDOFF_COMMIT=995d7cc`` in
+a fresh clone of commit 995d7cc, with an empty build folder and a bare
+environment (only ``PATH``, an empty ``HOME`` and ``TERM``), 114 minutes in
+all. It ended in ``SIGNOFF PASS kampen_ipu: 31 passed; not applicable:
+frozen, rebuilt, levels``, with the release bars: lock, design, size,
+structure, placement, grid, antenna, macros, equiv, crossings, coverage, lvs,
+parasitics, electrical, corners, slack (51 of 51, the capture mode at every
+corner), bench (16 of 16), power, drc, routing, constrained, exceptions,
+clocks, sdc, ir, gatesim, rtl (7 of 7 with no ``[[retimed]]`` entry, 378 of
+29,676 compare points on random cycles), mutants, goals (10 of 10), faults (4
+of 4, 2,052 s) and record (20 of 20 against ``runs/signoff.csv``). The
+project's own checks and their bad cases then passed on S11's build (make's
+exit status 0), and the hand-off was written there. S11's final DEF is byte
+for byte that of G5 and S10, so the figures below, which G5 first gave, are
+S11's too; where a figure comes from an own report, the report was read on
+S11's build. The mutants left three survivors: ``sequencer.sv:409`` and
+``multiplier_24x24.sv:38`` (as in release 1.1) and ``factor_writer.sv:179``
+(factor RAM 0's enable stuck at 1, caught only by an RTL assertion). The
+sign-off's summary lines are in ``13_signoff.txt``.
+
+S10, the first release run of the same commit, passed the 29 checks that it
+finished and was stopped with the end of a working session before its faults
+and record checks ended, so it has no verdict. A first attempt of S10 in a
+clone outside the workspace was stopped after ten minutes, because the lock
+comparison had nothing to read there.
 
 ``runs/signoff.csv`` was renewed before S10 by ``--record`` in a run of its
 own (G5) on the work-tree build of f5fbf26, whose RTL, constraints and flow
@@ -57,7 +64,7 @@ testbench notes. The bench's memory-test goal is at most 8,000 cycles.
 Capture mode
 ------------
 
-Worst slack in ns, G5 (the sign-off's slack check):
+Worst slack in ns, S11 (the sign-off's slack check):
 
 =========  ==========  ========  ==========  ========
 Corner     func setup  func hold capture     capture
@@ -97,7 +104,7 @@ Power
 -----
 
 Power of record (the sign-off's power_mw, typical corner, workload): 41.501
-mW in S9 and 42.065 mW in G5, against the goal of at most 48 mW. The clock
+mW in S9 and 42.065 mW in S11, against the goal of at most 48 mW. The clock
 tree draws 7.538 mW (7.179 in S9): the 43 observation flops and the collars'
 gates add sinks, and the controller and collars behind their closed gates
 draw 0.006 mW. Slow and fast corners: 34.8 and 51.5 mW (own power report).
@@ -122,14 +129,16 @@ paths that its estimates showed with slack, this one among them, while the
 sign-off's slow corner takes 12% more wire capacitance. That repair no longer
 sizes cells down and keeps 0.2 ns in hand. On the release 1.1 netlist with the
 new flow the path's gate stayed an ``a21o_2`` (147 fF, +0.561 ns) and the
-worst SRAM write became +0.322 ns. On the release layout (G5) the worst SRAM write is +0.593 ns, into
+worst SRAM write became +0.322 ns. On the release layout (S11) the worst SRAM write is +0.593 ns, into
 covariance RAM 0's ``A_DIN[45]`` from the sequencer's ``write_now``, and the
 worst SRAM read +1.874 ns.
 
 Worst paths
 -----------
 
-G5, own worst-path report on the sign-off's parasitics, slow corner:
+S11, own worst-path report on the sign-off's parasitics, slow corner (the
+whole report is in ``13_worst_paths.txt``, the power reports in
+``13_power.txt``):
 
 =========================  =======  ==================================================
 Kind                       Slack    Path
@@ -148,6 +157,36 @@ Clone check: 34 registers into 158 copies, 0 of 2,922 over 24 loads. Clock:
 skew 0.218 ns, latency 1.751 ns, slew 65 ps, SRAM clock pins 0.748 to 0.820
 ns ahead of the register mean.
 
+Extra DRC rules and the stricter antenna deck
+---------------------------------------------
+
+The release bars leave the kit's extra DRC rules out at this size. Run D3 read
+G5's GDS and database with a copy of the sign-off configuration that turns
+the extra rules on, ``--only drc`` and its own output folder (no release
+bars): 862 KLayout rules, 0 markers, the GDS held to the database (0 shapes
+missing, 0 cells differing), in 4,226 s. S11's GDS holds the same geometry as
+G5's: KLayout's ``strmcmp -s`` found no difference (exit status 0), and
+returned 1 against release 1.1's GDS. The SRAMs are the kit's black boxes,
+and density was not checked.
+
+The stricter copy of the kit's antenna deck from the sign-off command's
+closing notes ran in KLayout on S11's own GDS (28 minutes, one thread, deck
+copied at run time outside the repository): 0 markers in its 31 rule
+categories.
+
+Hand-off
+--------
+
+S11's ``build/flow/handoff`` holds the GDS, the LEF abstract, Liberty and SPEF
+at the slow (maximum RC), typical (nominal) and fast (minimum RC) corners, the
+final netlist and its copy with supply connections, the SDC of the func,
+shift and capture modes, the per-stage slack report, the cloned-register list
+and the scan chains: 16 files. The view check passed, and failed on its bad
+views. ``make signoff`` wrote ``MANIFEST.tsv`` with the commit as given
+(``HANDOFF_COMMIT``); the manifest script was then run again in the clean
+clone without it and names commit 995d7cc (clean) and run S11, with the same
+size and sha256 for each file.
+
 Register equivalence
 --------------------
 
@@ -155,7 +194,9 @@ The ``[[retimed]]`` entry of release 1.1 was dropped, because its reason no
 longer holds: the rtl check pairs every register by name on this layout.
 Run Q1 (``signoff --only rtl`` on I2's layout, with a copy of the
 configuration without the entry) and Q2 (the same on G4's layout) passed 7 of
-7 items. S10's rtl check passed without the entry too.
+7 items. S10's and S11's rtl checks passed without the entry too, so the
+entry's written reason does not hold on the release layout and the entry
+stays out.
 
 What failed or was not run
 --------------------------
@@ -167,9 +208,15 @@ What failed or was not run
   placer.
 * G4 was stopped after its slack check failed (capture hold at the fast
   corner).
-* The kit's extra DRC rules (run D3, on G5's GDS) and the stricter antenna
-  deck had not ended at the stop, and have no result for release 1.2; a first
-  antenna run lost its report to a relative path.
+* A first run of the stricter antenna deck on G5's GDS lost its report to a
+  relative path, and a second was stopped with the end of a working session;
+  the deck was then run on S11's GDS (section above).
+* The power-by-unit report lists the memory-test controller (0.006 mW) and
+  the ``scan_en`` tree (0.001 mW) as unassigned cells under "other", not as
+  units of their own.
+* Density rules were not run (no metal fill).
 * No fault simulation of the functional SRAM pattern (design review finding
   32), and the checkerboard stays logical (finding 37).
-* The faults check (run F1, on I2's work tree) passed 4 of 4 in 4,361 s.
+* S10 was stopped before its faults and record checks ended (section
+  State). The faults check passed 4 of 4 in F1 (I2's work tree, 4,361 s) and
+  in S11 (2,052 s).

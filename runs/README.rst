@@ -320,7 +320,25 @@ compared with it.
      - 1,221,971
    * - S10 (`13_release.rst`)
      - 995d7cc, clean checkout, release bars
-     - 31 checks passed, stopped before faults and record ended
+     - 29 checks passed, stopped before faults and record ended
+     - +0.528
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 1,221,971
+   * - D3 (`13_release.rst`)
+     - f5fbf26 work tree, G5's GDS (geometry of S11)
+     - drc with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - S11 (`13_release.rst`)
+     - 995d7cc, clean checkout, release bars
+     - GDS, full sign-off: SIGNOFF PASS, own checks passed
      - +0.528
      - 0
      - +0.067
