@@ -247,7 +247,7 @@ each and chain 8 held 79, 8,565 flops in all.
   test enable of every clock gate, so the clocks reach every flop during
   shift, through a planned tree, 6 cells deep to all 9,358 pins, with an
   insertion of 1.70 to 2.79 ns at the slow corner and 0.78 to 1.36 ns at the fast one
-  (run S10, ``scan_enable_report.txt``).
+  (run S11, ``scan_enable_report.txt``).
 * ``scan_mode`` bypasses both reset synchronizers, so the tester drives every
   reset directly. It must be high for the whole test. It also holds every
   SRAM on its functional port (``A_BIST_EN`` low).

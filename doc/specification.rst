@@ -869,7 +869,7 @@ size is 56,750 cells from release 1.1 on.
 
 Release 1.2 adds the memory test and the gate observation flops. Its
 synthesis gives 60,869 cells without buffers and ties, 51,712 logic cells and
-9,157 registers, and 64,087 cells with them (run S10), 4,119 more than
+9,157 registers, and 64,087 cells with them (run S11), 4,119 more than
 release 1.1.
 
 ========================================  ======  ==========  =======
@@ -1409,7 +1409,7 @@ both domains, the crossings' bounds and their removed hold checks start at the
 handshake registers, and ``scan_en`` is timed against both clocks, which the
 tester drives from the same edges.
 
-The ``scan_en`` tree of the release layout (run S10) starts with a delay
+The ``scan_en`` tree of the release layout (run S11) starts with a delay
 cell (``sg13g2_dlygate4sd3_1``) and a ``sg13g2_buf_16`` at the pin, with four
 levels of ``sg13g2_buf_4`` to ``sg13g2_buf_16`` below them, 1,341 cells in
 all, each with at most 8 loads. Every one of the 9,358 ``SCE`` pins is 6 cells
