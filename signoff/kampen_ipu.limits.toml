@@ -37,7 +37,6 @@ name = "*"
 modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
-optional = true
 
 # CLOCK AND RESET DRIVERS
 [[timing.port]]
@@ -49,7 +48,6 @@ driver = "sg13g2_buf_8"
 name = ["clk", "reg_clk"]
 modes = ["capture"]
 driver = "sg13g2_buf_8"
-optional = true
 
 # FUNCTIONAL PORTS
 [[timing.port]]
@@ -110,7 +108,6 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
-optional = true
 
 # MEMORIES
 [[macro]]
