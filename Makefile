@@ -650,3 +650,128 @@ scan-chains-bad: $(REPORTS)/scan_chains_final.txt
 	  $(RESULTS)/12_final.v $(REPORTS)/scan_chains_final.txt $(BUILD)/bad/12_final.v
 	if python3 scripts/scan_chains.py $(BUILD)/bad/12_final.v $(BUILD)/bad/scan_chains_final.txt; then \
 	  echo "the chain trace passed a cut chain"; exit 1; fi
+
+# ECO: OBSERVATION OF THE SRAM INPUTS
+# Release 1.2's RTL, bench, constraints and layout scripts stay as they are. The ECO's RTL and bench changes
+# are patches applied to a copy, and its stages work on a copy of release 1.2's final database.
+ECO := build/eco/observe
+ECO_SRC := $(ECO)/src
+ECO_RESULTS := $(ECO)/results
+ECO_REPORTS := $(ECO)/reports
+ECO_LOGS := $(ECO)/logs
+ECO_NETLIST := $(ECO)/synth/$(TOP).v
+ECO_CONFIG := signoff/$(TOP)_observe.toml
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(ECO_SRC)/rtl/sram_fold.sv
+ECO_PATCHES := eco/observe/rtl.patch eco/observe/tb.patch
+
+.PHONY: eco eco-source eco-synth eco-table eco-signoff eco-signoff-front tap-check tap-check-bad
+
+# The patches must apply with no offset and no fuzz.
+$(STAMPS)/eco_source: FORCE
+	$(call stamp,eco_source,$(RTL_FILES) tb/kampen_ipu_tb.sv $(ECO_PATCHES) eco/observe/sram_fold.sv,true)
+
+$(ECO_SRC)/rtl/sram_fold.sv: $(STAMPS)/eco_source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch --batch < $$patch > $(ECO_SRC)/patch.log 2>&1 \
+	    && ! grep -q -E "offset|fuzz|FAILED|rej" $(ECO_SRC)/patch.log || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
+	done
+	cp eco/observe/sram_fold.sv $@
+
+eco-source: $(ECO_SRC)/rtl/sram_fold.sv
+
+# The committed fold table must be the one that the rebuilt release 1.2 database gives.
+$(ECO)/fold.tsv: $(RESULTS)/12_final.odb eco/observe/tapped_nets.tcl eco/observe/fold_table.py
+	@mkdir -p $(ECO)/table $(ECO_LOGS) $(ECO_REPORTS)
+	env ECO_START_DB=$(RESULTS)/12_final.odb ECO_LEAVES=$(ECO)/table/tapped_nets.tsv \
+	  $(call run_pnr,eco/observe/tapped_nets.tcl,$(ECO_LOGS)/tapped_nets.log) || { tail -5 $(ECO_LOGS)/tapped_nets.log; exit 1; }
+	python3 eco/observe/fold_table.py $(ECO)/table/tapped_nets.tsv $(ECO)/table/fold.tsv $(ECO)/table/sram_fold.sv $(ECO)/table/fold_table.rst \
+	  > $(ECO_REPORTS)/fold_table.txt || { cat $(ECO_REPORTS)/fold_table.txt; exit 1; }
+	cmp eco/observe/fold.tsv $(ECO)/table/fold.tsv || { echo "eco/observe/fold.tsv differs from the database's table"; exit 1; }
+	cmp eco/observe/sram_fold.sv $(ECO)/table/sram_fold.sv || { echo "eco/observe/sram_fold.sv differs from the database's table"; exit 1; }
+	cmp doc/fold_table.rst $(ECO)/table/fold_table.rst || { echo "doc/fold_table.rst differs from the database's table"; exit 1; }
+	cp $(ECO)/table/fold.tsv $@
+
+eco-table: $(ECO)/fold.tsv
+
+$(STAMPS)/eco_synth: $(SRAM_LIB) $(ECO_SRC)/rtl/sram_fold.sv FORCE
+	$(call stamp,eco_synth,$(ECO_RTL_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk constraints/kampen_ipu.sdc $(FUNC_SDC) \
+	  constraints/crossings.sdc,$(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth
+	@mkdir -p $(@D) $(ECO_LOGS)
+	$(call run_synth,$(@D),$(ECO_LOGS)/synth.log) || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	tools/log_check.sh synth $(ECO_LOGS)/synth.log
+
+$(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+
+eco-synth: $(ECO_NETLIST)
+
+# ECO stages: $(1) stage, $(2) script, $(3) inputs
+ECO_ENV = FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+          ECO_TABLE=eco/observe/fold.tsv ECO_ANTENNA_REPORT=$(ECO_REPORTS)/antenna_route.rpt
+
+define eco_stage
+$(STAMPS)/eco_$(1): $(3) FORCE
+	$$(call stamp,eco_$(1),$(FLOW_COMMON) eco/observe/settings.tcl eco/observe/sites.tcl eco/observe/$(2).tcl $(3),$(PNR_VERSION))
+
+$(ECO_RESULTS)/$(1).odb: $(STAMPS)/eco_$(1)
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	@echo "ECO $(1)"
+	env $(ECO_ENV) $$(call run_pnr,eco/observe/$(2).tcl,$(ECO_LOGS)/$(1).log) || { tail -20 $(ECO_LOGS)/$(1).log; exit 1; }
+	tools/log_check.sh layout $(ECO_LOGS)/$(1).log
+endef
+
+$(ECO_RESULTS)/0_start.odb: $(RESULTS)/12_final.odb $(ECO)/fold.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call eco_stage,1_cells,cells,$(ECO_RESULTS)/0_start.odb eco/observe/fold.tsv))
+$(eval $(call eco_stage,2_route,route,$(ECO_RESULTS)/1_cells.odb))
+$(eval $(call eco_stage,3_final,final,$(ECO_RESULTS)/2_route.odb $(ECO_REPORTS)/antenna_route.rpt))
+
+# ANTENNAS
+# OpenROAD's check of the routed DEF picks the gates that get a diode in the last stage, and must find
+# nothing in the final DEF.
+ECO_ANTENNA_CHECK = env ECO_CHECK_DEF=$(1) ECO_ANTENNA_REPORT=$(2) \
+  openroad -no_init -no_splash -threads $(THREADS) -exit eco/observe/antenna_check.tcl > $(3) 2>&1
+
+$(ECO_REPORTS)/antenna_route.rpt: $(ECO_RESULTS)/2_route.odb eco/observe/antenna_check.tcl
+	$(call ECO_ANTENNA_CHECK,$(ECO_RESULTS)/2_route.def,$@,$(ECO_LOGS)/antenna_route.log) || { tail -5 $(ECO_LOGS)/antenna_route.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/antenna_route.log
+
+$(ECO_REPORTS)/antenna_final.rpt: $(ECO_RESULTS)/3_final.odb eco/observe/antenna_check.tcl
+	$(call ECO_ANTENNA_CHECK,$(ECO_RESULTS)/3_final.def,$@,$(ECO_LOGS)/antenna_final.log) || { tail -5 $(ECO_LOGS)/antenna_final.log; exit 1; }
+	grep -q "^antenna violations: 0$$" $(ECO_LOGS)/antenna_final.log || { tail -1 $(ECO_LOGS)/antenna_final.log; exit 1; }
+
+$(ECO_RESULTS)/3_final.gds: $(ECO_RESULTS)/3_final.odb flow/gds.py
+	klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map -rd "lefs=$(LAYOUT_LEFS)" \
+	  -rd def_file=$(ECO_RESULTS)/3_final.def -rd "gds_files=$(KIT_GDS)" -rd gds_out=$@ -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/gds.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/gds.log
+
+# TAP CHECK
+# Run on the final database, after the last repair and route.
+ECO_TAP_CHECK = env ECO_CHECK_DB=$(1) ECO_TABLE=eco/observe/fold.tsv ECO_TAP_REPORT=$(2) $(call run_pnr,eco/observe/tap_check.tcl,$(3))
+
+$(ECO_REPORTS)/tap_check.txt: $(ECO_RESULTS)/3_final.odb eco/observe/tap_check.tcl eco/observe/fold.tsv
+	$(call ECO_TAP_CHECK,$<,$@,$(ECO_LOGS)/tap_check.log) || { cat $@; exit 1; }
+	@tail -2 $@
+
+tap-check: $(ECO_REPORTS)/tap_check.txt
+
+# The bad case moves one tap to the net ahead of the buffer that drives its macro pin.
+tap-check-bad: $(ECO_RESULTS)/3_final.odb eco/observe/tap_check.tcl tests/eco/tap_moved.tcl
+	@mkdir -p $(BUILD)/bad
+	env ECO_CHECK_DB=$< ECO_BAD_DB=$(BUILD)/bad/tap_moved.odb $(call run_pnr,tests/eco/tap_moved.tcl,$(ECO_LOGS)/tap_moved.log) \
+	  || { tail -5 $(ECO_LOGS)/tap_moved.log; exit 1; }
+	if $(call ECO_TAP_CHECK,$(BUILD)/bad/tap_moved.odb,$(BUILD)/bad/tap_check.txt,$(ECO_LOGS)/tap_check_bad.log); then \
+	  echo "the tap check passed a tap ahead of a buffer"; exit 1; fi
+	@grep FAIL $(BUILD)/bad/tap_check.txt
+
+eco: $(ECO_RESULTS)/3_final.gds $(ECO_NETLIST) $(ECO_REPORTS)/antenna_final.rpt $(ECO_REPORTS)/tap_check.txt
+
+eco-signoff-front: eco-source
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/observe_front
