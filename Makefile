@@ -468,7 +468,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v) \
 # HANDOFF_COMMIT names the commit where the build has no checkout to read it from.
 handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@test -n "$(HANDOFF_MODES)" || { echo "no [[mode]] entries read from $(HANDOFF_CONFIG)"; exit 1; }
-	python3 scripts/handoff_manifest.py $(HANDOFF) "$(RUN)" $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py $(HANDOFF) "$(RUN)" $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) \
+	  $(if $(HANDOFF_ECO),--eco "$(HANDOFF_ECO)") $(HANDOFF_FILES)
 
 check-views: $(HANDOFF_FILES) scripts/check_views.py
 	python3 scripts/check_views.py $(HANDOFF) $(REPORTS)/view_check.txt > /dev/null || { grep -v ^PASS $(REPORTS)/view_check.txt; exit 1; }
@@ -522,7 +523,7 @@ $(REPORTS)/placement.png: $(RESULTS)/7_place.odb scripts/picture.tcl
 	  openroad -no_init -exit scripts/picture.tcl > $(LOGS)/picture.log 2>&1
 
 $(REPORTS)/layout.png: $(RESULTS)/12_final.odb scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(RESULTS)/12_final.def $@ $(LAYOUT_LEFS) > $(LOGS)/layout_picture.log 2>&1 \
+	python3 scripts/layout_picture.py $(RESULTS)/12_final.def $@ $(LAYOUT_LEFS) $(PICTURE_ARGS) > $(LOGS)/layout_picture.log 2>&1 \
 	  || { cat $(LOGS)/layout_picture.log; exit 1; }
 	@tail -1 $(LOGS)/layout_picture.log
 
@@ -543,6 +544,7 @@ picture-bad: $(RESULTS)/12_final.odb scripts/layout_picture.py
 	grep "not in the LEFs" $(BUILD)/bad/layout_picture.log
 
 clean:
+	rm -rf $(ECO)
 	rm -rf $(BUILD)/synth $(BUILD)/views $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/bad $(BUILD)/equiv \
 	  $(BUILD)/equiv_final $(BUILD)/equiv_bad $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/signoff-timing
 
@@ -775,3 +777,61 @@ eco: $(ECO_RESULTS)/3_final.gds $(ECO_NETLIST) $(ECO_REPORTS)/antenna_final.rpt 
 
 eco-signoff-front: eco-source
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/observe_front
+
+# ECO: EQUIVALENCE
+# The patched RTL against its synthesized netlist, and that against the ECO's final netlist with the
+# clones folded back into their originals.
+ECO_FOLDED := $(ECO_RESULTS)/3_final_folded.v
+
+$(ECO_RESULTS)/3_final.v $(ECO_RESULTS)/3_final.def: $(ECO_RESULTS)/3_final.odb ;
+
+$(ECO_FOLDED): $(ECO_RESULTS)/3_final.v scripts/merge_clones.py
+	python3 scripts/merge_clones.py $< $@ $(ECO_REPORTS)/clones_folded.txt
+
+.PHONY: eco-equiv eco-equiv-bad eco-checks eco-view
+
+eco-equiv: $(ECO_FOLDED) $(ECO_NETLIST)
+	$(call run_equiv,$(ECO)/equiv,$(ECO_NETLIST),$(ECO)/synth/stages,$(ECO_FOLDED))
+
+# The bad case turns the first two-input NAND of the folded netlist into a NOR.
+eco-equiv-bad: $(ECO_FOLDED) $(ECO_NETLIST)
+	@mkdir -p $(ECO)/bad
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(ECO_FOLDED) > $(ECO)/bad/3_final_folded.v
+	! cmp -s $(ECO_FOLDED) $(ECO)/bad/3_final_folded.v
+	if $(call run_equiv,$(ECO)/equiv_bad,$(ECO_NETLIST),$(ECO)/synth/stages,$(ECO)/bad/3_final_folded.v); then \
+	  echo "the equivalence job passed a netlist with a changed gate"; exit 1; fi
+
+eco-equiv eco-equiv-bad: RTL_FILES := $(ECO_RTL_FILES)
+
+include tests/capture/capture.mk
+
+capture-test capture-test-bad: $(ECO_RESULTS)/3_final.v
+
+# ECO: OWN CHECKS
+# The project's reports read the flow's last stage. They run on the ECO through a build folder that holds
+# release 1.2's stages with the ECO's final database in place of 12_final, and the ECO's sign-off output.
+ECO_VIEW := $(ECO)/flow
+ECO_VIEW_FINAL := $(foreach suffix,.odb .def .v _power.v .gds,$(ECO_VIEW)/results/12_final$(suffix))
+ECO_VIEW_STAGES := $(foreach stage,1_floorplan 2_pins 3_scan_swap 4_pdn 5_global_place 6_scan_stitch 7_place 8_clone 9_cts \
+                     10_global_route 11_route,$(ECO_VIEW)/results/$(stage).odb)
+ECO_OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad power-report power-report-bad exception-report \
+                  exception-report-bad worst-paths worst-paths-bad handoff check-views check-views-bad picture picture-bad \
+                  clones-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
+HANDOFF_ECO_NAME := observation of the SRAM inputs, signoff/$(TOP)_observe.toml
+
+eco-view: eco
+	rm -rf $(ECO_VIEW)/results $(ECO_VIEW)/views
+	mkdir -p $(ECO_VIEW)/results
+	for file in $(RESULTS)/*; do ln -s $(abspath $$file) $(ECO_VIEW)/results/; done
+	rm -f $(ECO_VIEW)/results/12_final*
+	for suffix in .odb .def .v _power.v .gds; do ln -s $(abspath $(ECO_RESULTS)/3_final$$suffix) $(ECO_VIEW)/results/12_final$$suffix; done
+	ln -s $(abspath $(BUILD)/views) $(ECO_VIEW)/views
+
+# The sign-off of the ECO (its parasitics and power at least) must have run into $(ECO_VIEW)/signoff.
+eco-checks: eco-view
+	status=0; \
+	  $(MAKE) -k $(ECO_OWN_CHECKS) BUILD=$(ECO_VIEW) CONFIG=$(ECO_CONFIG) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
+	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_ECO_NAME)" $(foreach file,$(ECO_VIEW_FINAL) $(ECO_VIEW_STAGES) $(ECO_NETLIST),-o $(file)) \
+	    || status=1; \
+	  $(MAKE) -k eco-equiv eco-equiv-bad capture-test capture-test-bad tap-check tap-check-bad || status=1; \
+	  exit $$status

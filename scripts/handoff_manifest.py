@@ -61,6 +61,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("run")
     parser.add_argument("--commit")
+    parser.add_argument("--eco", help="the ECO whose database the views come from")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
     folder = arguments.folder
@@ -87,6 +88,8 @@ def main():
     with open(manifest + ".new", "w") as output:
         output.write("# run\t%s\n" % arguments.run)
         output.write("# commit\t%s (%s)\n" % (commit, state))
+        if arguments.eco:
+            output.write("# eco\t%s\n" % arguments.eco)
         output.write("# written\t%s\n" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"))
         output.write("file\tcontent\tbytes\tsha256\n")
         for name, size, sha in rows:

@@ -29,6 +29,8 @@ UNITS = [
     ("clock tree buffers", (20, 20, 20), ["clkbuf_", "clkload", "sram_clock_tap"]),
     ("scan_en tree", (0, 0, 160), ["scan_enable_"]),
 ]
+# cells of the SRAM observation, drawn only in the ECO's picture (--eco)
+ECO_UNIT = ("SRAM observation (ECO)", (255, 0, 255), ["eco_observe_"])
 OTHER = ("other cells", (170, 170, 170))
 LEFT_OUT_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
@@ -352,7 +354,10 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--eco", action="store_true", help="draw the cells of the SRAM observation as a unit")
     arguments = parser.parse_args()
+    if arguments.eco:
+        UNITS.append(ECO_UNIT)
     try:
         masters = read_masters(arguments.lef_files)
         design = read_def(arguments.def_file)
