@@ -491,8 +491,9 @@ early: $(RESULTS)/7_place.odb
 signoff-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/front
 
-# From a clean checkout: every stage to GDS, the hand-off views, the whole sign-off and the project's own
-# checks with their bad cases. The own checks run whatever the verdict, and the target fails if either failed.
+# From a clean checkout: release 1.2 to GDS, the ECO on its database, the sign-off of both configurations side
+# by side, and the project's own checks with their bad cases on the ECO's database, which is the release. The
+# own checks run whatever the verdicts, and the target fails if any failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
 # The reports that time the layout read the sign-off's parasitics, so they and the hand-off follow its run.
 # RELEASE=1 applies the release bars.
@@ -501,17 +502,22 @@ OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad powe
               scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
 
 signoff: clean
-	$(MAKE) layout gds picture
+	$(MAKE) layout gds picture eco eco-view
 	status=0; \
 	  signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff $(if $(RECORD),--record) \
-	    $(if $(RELEASE),--release) || status=1; \
-	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	    $(if $(RELEASE),--release) > $(BUILD)/signoff.log 2>&1 & level=$$!; \
+	  signoff run $(ECO_CONFIG) -j $(THREADS) -D flow=$(BUILD) -D eco=$(ECO) --out $(ECO_VIEW)/signoff $(if $(RECORD),--record) \
+	    $(if $(RELEASE),--release) > $(ECO)/signoff.log 2>&1 & eco=$$!; \
+	  wait $$level || status=1; \
+	  wait $$eco || status=1; \
+	  tail -3 $(BUILD)/signoff.log $(ECO)/signoff.log; \
+	  $(MAKE) -k eco-checks RUN=$(RUN) $(if $(HANDOFF_COMMIT),HANDOFF_COMMIT=$(HANDOFF_COMMIT)) || status=1; \
 	  exit $$status
 
 signoff-timing: $(RESULTS)/12_final.odb
 	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --only slack,electrical --out $(BUILD)/signoff-timing
 
-ci: tools-present signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad equiv early
+ci: tools-present signoff-front eco-signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad equiv early
 
 tools-present:
 	@for tool in $(TEAM_TOOLS) signoff openroad klayout; do \
@@ -804,8 +810,9 @@ eco-equiv-bad: $(ECO_FOLDED) $(ECO_NETLIST)
 eco-equiv eco-equiv-bad: RTL_FILES := $(ECO_RTL_FILES)
 
 include tests/capture/capture.mk
+include tests/xprop/xprop_netlist.mk
 
-capture-test capture-test-bad: $(ECO_RESULTS)/3_final.v
+capture-test capture-test-bad xprop-netlist xprop-netlist-bad: $(ECO_RESULTS)/3_final.v
 
 # ECO: OWN CHECKS
 # The project's reports read the flow's last stage. They run on the ECO through a build folder that holds
@@ -816,7 +823,7 @@ ECO_VIEW_STAGES := $(foreach stage,1_floorplan 2_pins 3_scan_swap 4_pdn 5_global
                      10_global_route 11_route,$(ECO_VIEW)/results/$(stage).odb)
 ECO_OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad power-report power-report-bad exception-report \
                   exception-report-bad worst-paths worst-paths-bad handoff check-views check-views-bad picture picture-bad \
-                  clones-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
+                  clones-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop
 HANDOFF_ECO_NAME := observation of the SRAM inputs, signoff/$(TOP)_observe.toml
 
 eco-view: eco
@@ -833,5 +840,6 @@ eco-checks: eco-view
 	  $(MAKE) -k $(ECO_OWN_CHECKS) BUILD=$(ECO_VIEW) CONFIG=$(ECO_CONFIG) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
 	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_ECO_NAME)" $(foreach file,$(ECO_VIEW_FINAL) $(ECO_VIEW_STAGES) $(ECO_NETLIST),-o $(file)) \
 	    || status=1; \
-	  $(MAKE) -k eco-equiv eco-equiv-bad capture-test capture-test-bad tap-check tap-check-bad || status=1; \
+	  $(MAKE) -k eco-equiv eco-equiv-bad capture-test capture-test-bad tap-check tap-check-bad xprop-netlist xprop-netlist-bad \
+	    || status=1; \
 	  exit $$status

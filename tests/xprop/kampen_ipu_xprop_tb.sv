@@ -76,6 +76,12 @@ module kampen_ipu_xprop_tb;
     int tests_running = 0;
     logic [31:0] read_data;
 
+    // PROBES
+    // A netlist run reads the same enables at the GATE and A_BIST_EN pins, through an include written from
+    // that netlist.
+`ifdef NETLIST
+    `include "xprop_probes.svh"
+`else
     // Every clock gate's enable, which must be known on every clk edge once reset has acted
     wire [42:0] gate_enables = {
         dut.u_preintegrator.u_mac_array.g_lane[0].u_lane.u_clock_gate.enable,
@@ -132,6 +138,7 @@ module kampen_ipu_xprop_tb;
         dut.u_factor_writer.u_factor_ram_0.u_sram.A_BIST_EN,
         dut.u_factor_writer.u_factor_ram_1.u_sram.A_BIST_EN
     };
+`endif
 
     always @(posedge clk) begin
         if (armed) begin
