@@ -325,9 +325,13 @@ Test names are testbench runs (``+test=NAME``) unless stated otherwise.
      - high
      - Not fixed in the design. The integration notes give a functional
        production pattern (a fixed window reintegrated and its factor
-       compared with the model) that drives every functional SRAM input
+       compared with the model) that drives every functional SRAM input.
+       Closed by release 1.3: in scan mode each read register captures an
+       XOR fold of every net on its macro's functional inputs, tie nets
+       included, tapped on the net that reaches the pins (rows 42 to 45)
      - replay and workload (bit-exact factors); no fault simulation of that
-       pattern was run (open)
+       pattern was run. Release 1.3: capture test on the ECO's final netlist
+       and its bad cases; tap check and its bad case
    * - 33
      - The self-check flipped every read of one address, so only step 1
        could be reached, and the comparison and reporting of steps 2 to 12
@@ -396,3 +400,65 @@ Test names are testbench runs (``+test=NAME``) unless stated otherwise.
        macro's functional read
      - RTL assertion ``read_request_matches_port``; slack of the SRAM input
        paths in the release run
+
+Release 1.3 observation of the SRAM inputs
+------------------------------------------
+
+The plan's section on release 1.3, which does the observation as an ECO on
+release 1.2's routed database, was reviewed once by a reviewer who received
+only the statement of work and the plan. Its four findings, 42 to 45, were
+each shown with a worked case, and the plan was corrected before the patch.
+The specification gives the design (sections Observation of the SRAM inputs
+(release 1.3), ECO stage, Test model of a wrapper in scan mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 35 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - Repair splits a tapped covariance mask net with a buffer, leaving the
+       taps ahead of it and the pins behind it. The buffer does not invert,
+       so a fault-free capture still matches, while the buffer and its wire
+       are outside the fold
+     - high
+     - Each distinct net that reaches a macro pin is tapped once, on that
+       net; repair after the ECO may size drivers of tapped nets but adds no
+       buffer on them; the ECO stage checks every tap on the final database,
+       after the last repair and route
+     - tap check and its bad case (a tap moved to the net ahead of a
+       buffer); capture test and its bad cases (a tap tied off, two taps
+       swapped between bits)
+   * - 43
+     - Tapping each of a covariance RAM's 24 mask pins adds 24 loads to the
+       sequencer register behind them, over the 24-load limit, and the taps
+       slow the SRAM write path, which the ECO repaired only for hold and
+       slew
+     - high
+     - One tap per net; the registers behind tapped nets are counted with
+       their taps on the frozen database before the patch, and one that
+       would pass 24 is cloned in the ECO; setup is repaired only by sizing
+       drivers of tapped nets
+     - clone check on the ECO's database; setup in func and capture at
+       every corner in the ECO's sign-off
+   * - 44
+     - The tie net on ``A_BM[9]`` of the gyro sample RAM stuck at 0 leaves
+       bit 9 of every sample unwritten; the memory test writes through
+       ``A_BIST_BM`` and passes, and scan does not see the pin
+     - medium
+     - Tie nets (``A_BM`` of the sample and factor RAMs, every ``A_DLY``)
+       are folded too, one tap on each; the RTL states the term with its
+       constant and the ECO stage connects it to the layout's tie net
+     - tap check; capture test (tie nets seen at their constant)
+   * - 45
+     - A tester that holds ``scan_mode`` at 1 through the memory test gets
+       the fold in every read register, so all six collars fail on the first
+       read and healthy parts are rejected
+     - low
+     - The specification's memory-test procedure and the integration notes
+       state that the test runs with ``scan_mode`` at 0
+     - the documents; no run

@@ -24,6 +24,13 @@ every file, the commit that made them and the run's name
 ``make check-views`` reads the folder back and checks it (see Checks of the
 views below).
 
+Release 1.3's views come from the ECO's final database, the routed database
+of release 1.2 with the observation of the SRAM inputs added (specification,
+section ECO stage). ``make eco-checks`` builds them by the same rules into
+``build/eco/observe/flow/handoff``, and the manifest names the ECO and its
+sign-off configuration. The pins, outline, placement and clock tree are
+release 1.2's, so the LEF and the pin plan below are unchanged.
+
 ============================  ==================================================
 File                          Use
 ============================  ==================================================
@@ -143,16 +150,16 @@ Clocks, modes and port budgets
 between them itself, and every port belongs to one of the two clocks, so the
 chip needs no timing relation between them.
 
-=======  ============================  ==============================  ================
-Mode     ``clk``                       ``reg_clk``                     SDC
-=======  ============================  ==============================  ================
-func     7.30 ns, ``scan_en`` and      20.0 ns                         ``kampen_ipu_func.sdc``
+=======  =============================  ==============================  ================
+Mode     ``clk``                        ``reg_clk``                     SDC
+=======  =============================  ==============================  ================
+func     7.30 ns, ``scan_en`` and       20.0 ns                         ``kampen_ipu_func.sdc``
          ``scan_mode`` held at 0
-shift    40 ns (25 MHz), ``scan_en``   40 ns                           ``kampen_ipu_shift.sdc``
+shift    40 ns (25 MHz), ``scan_en``    40 ns                           ``kampen_ipu_shift.sdc``
          and ``scan_mode`` held at 1
-capture  40 ns (25 MHz), ``scan_mode`` 40 ns                           ``kampen_ipu_capture.sdc``
+capture  40 ns (25 MHz), ``scan_mode``  40 ns                           ``kampen_ipu_capture.sdc``
          held at 1, ``scan_en`` free
-=======  ============================  ==============================  ================
+=======  =============================  ==============================  ================
 
 All modes use 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
 The block was closed against these port budgets in the functional mode:
@@ -263,6 +270,12 @@ each and chain 8 held 79, 8,565 flops in all.
   on each gated pulse while ``scan_mode`` is high, so a gate stuck open or
   closed shows in capture. The pattern generator treats them as ordinary
   scan flops.
+* From release 1.3 each SRAM read register observes its macro's functional
+  inputs. With ``scan_mode`` high and ``scan_en`` low, a read register whose
+  wrapper's ``read_done`` flop holds 1 captures an XOR fold of the nets on
+  its macro's inputs, tie nets included, and the macro's outputs reach no
+  flop. The specification gives the model and the fold table of every macro
+  (section Test model of a wrapper in scan mode).
 * In functional use both scan controls must be held at 0, and the scan
   outputs carry no defined value.
 
@@ -273,7 +286,10 @@ The block holds six ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros, each behind
 the ``sram_256x48`` wrapper with its read register and a memory-test collar.
 A built-in memory test checks all six arrays in parallel through their test
 ports: March C- with a solid and a checkerboard background, then a step that
-checks the bit mask. The chip runs it through the register port.
+checks the bit mask. The chip runs it through the register port, with
+``scan_mode`` and ``scan_en`` held at 0. With ``scan_mode`` at 1 the read
+registers of release 1.3 load the fold of the SRAM inputs in place of the
+data read, and every macro fails at its first read.
 
 #. Write ``CONTROL`` = 0, receive every factor still in the slots, and wait
    until ``MEMTEST_STATUS.IDLE`` reads 1.
@@ -292,11 +308,12 @@ checks the bit mask. The chip runs it through the register port.
 
 The test overwrites every SRAM and leaves the block as after a core reset
 with the configuration kept. The interface specification (section Memory test)
-gives the registers, the refusal rules and the resets. Scan holds every macro
-on its functional port, so the functional SRAM inputs are not observed by
-scan and the memory test does not reach them. A functional pattern covers
-them: a fixed window loaded through the IMU port, reintegrated and its factor
-compared on the stream with the model's.
+gives the registers, the refusal rules and the resets. The memory test
+reaches the arrays only through their test ports. In release 1.2 the
+functional SRAM inputs are observed by neither the test nor scan, and a
+functional pattern covers them: a fixed window loaded through the IMU port,
+reintegrated and its factor compared on the stream with the model's. From
+release 1.3 scan observes every net on those inputs (see Scan above).
 
 Checks of the views
 -------------------
@@ -344,8 +361,10 @@ Open weaknesses
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of
   the Liberty views, which can only make them tighter than the block's own
   timing.
-* No fault simulation of the functional SRAM pattern was run, so its
-  coverage of the functional SRAM inputs is not known.
+* No fault simulation was run, of the functional SRAM pattern or of scan
+  patterns. In release 1.3 the capture test checks on the final netlist that
+  every net on a functional SRAM input reaches its fold bit, which gives no
+  coverage figure for a pattern set.
 * The memory test's checkerboard is logical (alternate data bits, inverted on
   alternate addresses). The kit's views do not give the macro's physical bit
   map, so neighbouring cells may hold equal values in that step.

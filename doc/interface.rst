@@ -85,43 +85,43 @@ ignores writes. A write to a read-only register is ignored.
 Register map
 ~~~~~~~~~~~~
 
-=======  ====================  ======  ===========  ==========================================
-Address  Name                  Access  Reset value  Content
-=======  ====================  ======  ===========  ==========================================
-0x00     ID                    RO      0x4B495055   identification
-0x01     CONFIG                RO      0x00000403   [3:0] lanes (3), [11:8] factor slots (4)
-0x02     CONTROL               RW      0            [0] LIVE_ENABLE
-0x03     COMMAND               WO      0            [0] START_REINTEGRATION, [1] COMMIT (reads 0)
-0x04     STATUS                RW1C    0x00000004   see below
-0x05     WINDOW_LENGTH         RW      100          [8:0] samples per live window, 1 to 256
-0x06     REINT_END             RW      0            [31:0] number of the last sample to reintegrate
-0x07     REINT_LENGTH          RW      0            [8:0] samples to reintegrate, 1 to 256
-0x08     SAMPLE_COUNT          RO      0            [31:0] number of the next sample to be written
-0x09     STORED_SAMPLES        RO      0            [8:0] valid samples in the ring buffer
-0x0A     WINDOW_CYCLES         RO      0            [31:0] cycles of the last reintegration
-0x0B     SAMPLE_CYCLES         RO      0            [15:0] longest sample of the last window
-0x10     GYRO_BIAS_X           RW      0            [23:0] Q15.8 sensor LSB
-0x11     GYRO_BIAS_Y           RW      0            [23:0]
-0x12     GYRO_BIAS_Z           RW      0            [23:0]
-0x13     ACCEL_BIAS_X          RW      0            [23:0] Q15.8 sensor LSB
-0x14     ACCEL_BIAS_Y          RW      0            [23:0]
-0x15     ACCEL_BIAS_Z          RW      0            [23:0]
-0x16     GYRO_SCALE            RW      0            [23:0] rad per LSB per sample, x 2^-32
-0x17     ACCEL_SCALE           RW      0            [23:0] m/s per LSB per sample, x 2^-32
-0x18     HALF_PERIOD           RW      0            [23:0] half the sample period, Q1.22 seconds
-0x19     NOISE_ROTATION        RW      0            [23:0] Q9.14
-0x1A     NOISE_VELOCITY        RW      0            [23:0] Q9.14
-0x1B     NOISE_POSITION        RW      0            [23:0] Q9.14
-0x1C     NOISE_GYRO_BIAS       RW      0            [23:0] Q9.14
-0x1D     NOISE_ACCEL_BIAS      RW      0            [23:0] Q9.14
-0x20     MEMTEST_COMMAND       WO      0            [31:0] key 0x4D425354 starts the memory test
-0x21     MEMTEST_SELF_CHECK    RW      0            [0] ENABLE, [3:1] MACRO, [9:4] BIT, [17:10] ADDRESS, [21:18] STEP
-0x22     MEMTEST_STATUS        RO      0x8          [0] BUSY, [1] DONE, [2] FAILED, [3] IDLE, [13:8] FAIL per macro, [19:16] STARTS
-0x23     MEMTEST_FAIL_LOCATION RO      0            [7:0] address, [11:8] step, [14:12] macro, [31] VALID
-0x24     MEMTEST_FAIL_OP       RO      0            [12:0] operation number of the first failure
-0x25     MEMTEST_SIGNATURE     RO      0            [31:0] signature of the last test
-0x26     MEMTEST_CYCLES        RO      0            [15:0] clk cycles of the last test
-=======  ====================  ======  ===========  ==========================================
+=======  =====================  ======  ===========  ==========================================
+Address  Name                   Access  Reset value  Content
+=======  =====================  ======  ===========  ==========================================
+0x00     ID                     RO      0x4B495055   identification
+0x01     CONFIG                 RO      0x00000403   [3:0] lanes (3), [11:8] factor slots (4)
+0x02     CONTROL                RW      0            [0] LIVE_ENABLE
+0x03     COMMAND                WO      0            [0] START_REINTEGRATION, [1] COMMIT (reads 0)
+0x04     STATUS                 RW1C    0x00000004   see below
+0x05     WINDOW_LENGTH          RW      100          [8:0] samples per live window, 1 to 256
+0x06     REINT_END              RW      0            [31:0] number of the last sample to reintegrate
+0x07     REINT_LENGTH           RW      0            [8:0] samples to reintegrate, 1 to 256
+0x08     SAMPLE_COUNT           RO      0            [31:0] number of the next sample to be written
+0x09     STORED_SAMPLES         RO      0            [8:0] valid samples in the ring buffer
+0x0A     WINDOW_CYCLES          RO      0            [31:0] cycles of the last reintegration
+0x0B     SAMPLE_CYCLES          RO      0            [15:0] longest sample of the last window
+0x10     GYRO_BIAS_X            RW      0            [23:0] Q15.8 sensor LSB
+0x11     GYRO_BIAS_Y            RW      0            [23:0]
+0x12     GYRO_BIAS_Z            RW      0            [23:0]
+0x13     ACCEL_BIAS_X           RW      0            [23:0] Q15.8 sensor LSB
+0x14     ACCEL_BIAS_Y           RW      0            [23:0]
+0x15     ACCEL_BIAS_Z           RW      0            [23:0]
+0x16     GYRO_SCALE             RW      0            [23:0] rad per LSB per sample, x 2^-32
+0x17     ACCEL_SCALE            RW      0            [23:0] m/s per LSB per sample, x 2^-32
+0x18     HALF_PERIOD            RW      0            [23:0] half the sample period, Q1.22 seconds
+0x19     NOISE_ROTATION         RW      0            [23:0] Q9.14
+0x1A     NOISE_VELOCITY         RW      0            [23:0] Q9.14
+0x1B     NOISE_POSITION         RW      0            [23:0] Q9.14
+0x1C     NOISE_GYRO_BIAS        RW      0            [23:0] Q9.14
+0x1D     NOISE_ACCEL_BIAS       RW      0            [23:0] Q9.14
+0x20     MEMTEST_COMMAND        WO      0            [31:0] key 0x4D425354 starts the memory test
+0x21     MEMTEST_SELF_CHECK     RW      0            [0] ENABLE, [3:1] MACRO, [9:4] BIT, [17:10] ADDRESS, [21:18] STEP
+0x22     MEMTEST_STATUS         RO      0x8          [0] BUSY, [1] DONE, [2] FAILED, [3] IDLE, [13:8] FAIL per macro, [19:16] STARTS
+0x23     MEMTEST_FAIL_LOCATION  RO      0            [7:0] address, [11:8] step, [14:12] macro, [31] VALID
+0x24     MEMTEST_FAIL_OP        RO      0            [12:0] operation number of the first failure
+0x25     MEMTEST_SIGNATURE      RO      0            [31:0] signature of the last test
+0x26     MEMTEST_CYCLES         RO      0            [15:0] clk cycles of the last test
+=======  =====================  ======  ===========  ==========================================
 
 The parameter registers 0x10 to 0x1D are shadow registers and read back what
 was written. ``COMMIT`` copies all of them at once into the pending set, which

@@ -886,6 +886,25 @@ read-register flops that moved in from their units. The rest, about 830
 cells, is synthesis noise in unchanged units. The layout adds the
 ``scan_en`` tree's 1,316 buffers.
 
+Release 1.3 leaves release 1.2's synthesized logic as it is. The ECO adds
+cells to the routed layout (section ECO stage). In the trial, whose layout
+the sign-off run obs_t1 checked, it added 600:
+
+=====================  =====  ====================================================
+Cell                   Count  Use
+=====================  =====  ====================================================
+``sg13g2_xor2_1``      268    fold gates
+``sg13g2_mux2_1``      288    read register input, one for each bit
+``sg13g2_buf_4``       43     ``scan_mode`` tree: one root, six branches and 36
+                              leaves of up to 8 selects
+``sg13g2_antennanp``   1      antenna diode
+total                  600
+=====================  =====  ====================================================
+
+The logic cells do not depend on the route, and the diodes do, so the release
+run's count is given in its run record. The ECO's goal is at most 1,000 added
+cells.
+
 Memories
 --------
 
@@ -912,7 +931,10 @@ memory-test collar (section Memory test).
 
 Read access at the slow corner is about 5.3 ns of the 7.30 ns period, so every
 read is captured in a register at the macro's outputs with no logic in between.
-A mux between the two RAMs of a pair is in the following stage.
+A mux between the two RAMs of a pair is in the following stage. Release 1.3
+puts one multiplexer between the outputs and the read register, which selects
+``A_DOUT`` outside scan mode (section Observation of the SRAM inputs (release
+1.3)).
 
 Memory test
 -----------
@@ -924,6 +946,11 @@ port and checks what the macro reads back. The test is started and read through
 the register port (interface specification, section Memory test). It destroys
 the contents of every SRAM, so it runs only while the integration path is idle,
 and it leaves the ring buffer and the factor slots empty.
+
+The test must run with ``scan_mode`` at 0. From release 1.3 the read registers
+load the fold of the SRAM inputs in place of ``A_DOUT`` while ``scan_mode`` is
+1 (section Test model of a wrapper in scan mode), and all six collars would
+then fail on the first read.
 
 Macros are numbered in the status registers as follows.
 
@@ -947,6 +974,8 @@ clock gate, and the collar ``u_collar``. ``A_BIST_CLK`` takes the same net as
 is tied to 1. The functional inputs (``A_MEN``, ``A_WEN``, ``A_REN``,
 ``A_ADDR``, ``A_DIN``, ``A_BM``) are driven exactly as in release 1.1, with no
 new logic and no new load, because the tightest paths of the block end there.
+Release 1.3 adds one tap to each of these nets and to each tie net
+(section Observation of the SRAM inputs (release 1.3)).
 ``A_BIST_EN`` is the collar's enable flop and not ``scan_mode``, so scan shift
 and capture never hand a macro to its test port, whose datasheet allows no
 access next to an ``A_BIST_EN`` edge.
@@ -1323,31 +1352,31 @@ Duty is the fraction of the workload's cycles in which the enable is high, read
 from the activity of the sign-off's power run on release 1.0 (S5 layout). The
 saving is about 7 uW for each flop in each cycle that the gate stays closed.
 
-===================  ========================  =====  ===================================  =====  ========
-Gate                 Registers                 Flops  Enable                               Duty   Saving
-===================  ========================  =====  ===================================  =====  ========
-lane coefficient     12 coefficient words      288    ``load_coefficients``                0.25%  2.0 mW
-lane hold            three hold words          72     any ``hold_load`` bit                7.5%   0.47 mW
-lane addend          velocity, position addend 48     ``capture_velocity`` or              15%    0.29 mW
-                                                      ``capture_position``
-lane result          three results             72     velocity or rotation round tag,      22%    0.39 mW
-                                                      position accumulate tag
-covariance read (2)  read register of each RAM 96     that RAM's read, one cycle later     43%,   0.46 mW
-                                                                                           20%
-sample read (2)      gyro, accel read          96     ``read_stage_one``                   0.25%  0.67 mW
-bias correction      corrected sample          144    ``read_stage_two``                   0.25%  1.0 mW
-factor read (2)      stream read registers     96     that RAM's read, one cycle later     0.3%   0.67 mW
-stream data          FIFO, ``m_axis_tdata``    293    word in read stage two or FIFO       0.3%   2.0 mW
-feature stage two    second data stage         128    ``stage_one_valid``                  50%    0.45 mW
-IMU holding          ``hold_data``             96     ``imu_ready``                        56%    0.30 mW
-reintegration        first sample and length   41     command taken                        0%     0.29 mW
+===================  =========================  =====  ===================================  =====  ========
+Gate                 Registers                  Flops  Enable                               Duty   Saving
+===================  =========================  =====  ===================================  =====  ========
+lane coefficient     12 coefficient words       288    ``load_coefficients``                0.25%  2.0 mW
+lane hold            three hold words           72     any ``hold_load`` bit                7.5%   0.47 mW
+lane addend          velocity, position addend  48     ``capture_velocity`` or              15%    0.29 mW
+                                                       ``capture_position``
+lane result          three results              72     velocity or rotation round tag,      22%    0.39 mW
+                                                       position accumulate tag
+covariance read (2)  read register of each RAM  96     that RAM's read, one cycle later     43%,   0.46 mW
+                                                                                            20%
+sample read (2)      gyro, accel read           96     ``read_stage_one``                   0.25%  0.67 mW
+bias correction      corrected sample           144    ``read_stage_two``                   0.25%  1.0 mW
+factor read (2)      stream read registers      96     that RAM's read, one cycle later     0.3%   0.67 mW
+stream data          FIFO, ``m_axis_tdata``     293    word in read stage two or FIFO       0.3%   2.0 mW
+feature stage two    second data stage          128    ``stage_one_valid``                  50%    0.45 mW
+IMU holding          ``hold_data``              96     ``imu_ready``                        56%    0.30 mW
+reintegration        first sample and length    41     command taken                        0%     0.29 mW
 command
-window counter       ``window_counter``        32     command taken or reintegration       44%    0.13 mW
-                                                      running
-report               window and sample cycles  64     factor written, window done, first   0.5%   0.45 mW
-                                                      issue, sample begin
-live window          ``live_first``            32     live start or factor packing         2%     0.22 mW
-===================  ========================  =====  ===================================  =====  ========
+window counter       ``window_counter``         32     command taken or reintegration       44%    0.13 mW
+                                                       running
+report               window and sample cycles   64     factor written, window done, first   0.5%   0.45 mW
+                                                       issue, sample begin
+live window          ``live_first``             32     live start or factor packing         2%     0.22 mW
+===================  =========================  =====  ===================================  =====  ========
 
 The lane rows count once for each of the three lanes, which gives 9.5 mW for
 the lanes and about 16 mW in all, so the estimate for release 1.1 is 42 to
@@ -1431,3 +1460,409 @@ fast     0.776            1.360
 The scan enable report fails at more than 3 ns at the slow corner, which
 leaves the 40 ns capture cycle its margin. In release 1.1 the chain that
 repair built was up to 21 buffers deep and took 0.40 to 8.05 ns.
+
+Observation of the SRAM inputs (release 1.3)
+--------------------------------------------
+
+In release 1.2 the functional inputs of the six macros end at a black box for
+scan, and the memory test reaches the arrays only through the test port. A
+stuck-at fault in the logic, buffers, tie cells and wires in front of those
+pins escapes both. Release 1.3 lets scan observe them. In scan mode each
+wrapper's read register captures an XOR fold of its macro's functional input
+nets in place of ``A_DOUT``. The change is made as an ECO on release 1.2's
+routed database (section ECO stage), so the floorplan, placement, clock tree
+and chains stay as they are.
+
+Wrapper
+~~~~~~~
+
+The wrapper ``sram_256x48`` takes a parameter ``MACRO`` (0 to 5, numbered as
+in section Memory test), which selects its macro's fold in the generated
+module ``sram_fold``. A multiplexer under ``scan_mode`` sits in front of the
+read register:
+
+=============  ==========================================
+``scan_mode``  Read register input
+=============  ==========================================
+0              ``A_DOUT``, as in release 1.2
+1              the fold of the macro's functional inputs
+=============  ==========================================
+
+The read register's gate is unchanged. It opens on ``read_done`` or, through
+the gate's test enable, on ``scan_en``. No flop, clock gate or clock-tree sink
+is added, so the chains and their lengths stay as in release 1.2.
+
+The folded pins are the functional inputs ``A_MEN``, ``A_WEN``, ``A_REN``,
+``A_ADDR[7:0]``, ``A_DIN[47:0]``, ``A_BM[47:0]`` and ``A_DLY``, 108 pins on
+each macro. The clock pins are not folded, and neither is the test port,
+which the memory test checks.
+
+Taps
+~~~~
+
+The fold is built from nets, not pins. Every distinct net that reaches a
+functional pin is tapped once, on that net itself, after the last repair or
+hold buffer, so that every cell and wire up to the pins lies inside the fold.
+A net that reaches several pins gets one tap. A covariance mask net reaches
+two to six ``A_BM`` pins, and 16 write-data nets of ``u_cov_ram_1`` reach
+both ``A_DIN[k]`` and ``A_DIN[k+24]``. The nets carry the layout's names,
+which the ECO stage finds from the macro pins by query.
+
+Tied pins are observed too. The sample and factor RAMs tie every ``A_BM`` pin
+to 1 through a tie cell of its own, and every macro ties ``A_DLY`` to 1. A
+mask tie stuck at 0 leaves its bit unwritten in every functional write, and
+neither scan nor the memory test, which writes through ``A_BIST_BM``, would
+see it. Each tie net therefore gets one tap like any other net. The RTL gives
+such a term as its constant (``1'b1``), and the ECO stage connects the gate to
+the tie net of the layout. No functional pin is tied to 0, and the generator
+fails on one that is.
+
+======================  ===========  ========  =========
+Macro                   Tapped nets  Tie nets  XOR gates
+======================  ===========  ========  =========
+``u_sample_ram_gyro``   108          49        60
+``u_sample_ram_accel``  108          49        60
+``u_cov_ram_0``         70           1         22
+``u_cov_ram_1``         54           1         6
+``u_factor_ram_0``      108          49        60
+``u_factor_ram_1``      108          49        60
+total                   556          198       268
+======================  ===========  ========  =========
+
+Every bit is a chain. Its first two nets enter the first XOR gate, and every
+further net enters the next gate together with the previous gate's output, so
+a macro with n tapped nets needs n - 48 gates, and a bit with one net goes
+straight to its multiplexer. No chain holds more than three nets, so at most
+two XOR gates and the multiplexer lie in front of a read register.
+
+Signals that cancel
+~~~~~~~~~~~~~~~~~~~
+
+An XOR gate whose two inputs are equal or complementary in every state has a
+constant output, and a fault ahead of both inputs is lost. The design has
+three kinds of such signals.
+
+* ``A_REN`` is the inverse of ``A_WEN``.
+* Each covariance RAM's mask carries two signals, one on ``A_BM[23:0]`` and
+  one on ``A_BM[47:24]``, and each reaches its 24 pins over five nets. In
+  ``u_cov_ram_0`` each half comes from one gate, in ``u_cov_ram_1`` from a
+  sequencer register and its clone.
+* Nets behind one source through buffers and inverters carry one signal, for
+  example the two write-data nets of ``u_cov_ram_1`` that one gate drives for
+  ``A_DIN[k]`` and ``A_DIN[k+24]``.
+
+The generator puts every tapped net into a class, and nets of one class are
+equal or complementary in every state. ``A_WEN`` and ``A_REN`` form one
+class, each mask half another. Every other net belongs to the class of its
+source, the first cell behind it that is not a buffer, inverter or delay cell,
+with a clone counted as its original. Tie nets are constants.
+
+The nets are taken in pin order (``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN``,
+``A_REN``, ``A_BM``, ``A_DLY``). Net n tries bit n mod 48 first and then the
+following bits, and it is not added to a bit
+
+* that already holds a net of its class, or
+* whose chain so far would give the new gate two inputs that are equal or
+  complementary in every state. A tie net needs a chain that is not constant,
+  and a functional net needs a chain that is not its own class alone.
+
+The generator then checks every gate of every chain once more, and fails on a
+gate with two such inputs, on a bit with two nets of one class and on a bit
+without a net. The classes come from the structure of release 1.2's database
+and not from a proof, so two different gates that compute one function would
+not share a class.
+
+The sample and factor RAMs have 49 tie nets and 48 bits, so one bit holds
+two. Bit 11 takes ``A_DIN[11]``, the tie net of ``A_BM[0]`` and the tie net of
+``A_DLY``, in that order. Its first gate takes ``A_DIN[11]`` and one tie, the
+second takes their XOR and the other tie, so neither gate takes two
+constants. The two constants cancel in the fault-free value, but a tie net
+stuck at 0 still inverts the bit.
+
+Loads of the registers behind the taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tap is one more load on its net. The limit of 24 loads on a lane or
+sequencer register counts through repeaters, as the clone check does, so a tap
+on a net that only buffers and inverters lead to from such a register counts
+against that register. Before the patch we counted every such register with
+its taps on release 1.2's database. The loads of each source are listed with
+the tapped nets below. Five sequencer registers lie behind tapped nets, all of
+them at ``u_cov_ram_1``:
+
+================================================  =====  ====  =====
+Register in ``u_preintegrator.u_sequencer``       Loads  Taps  Total
+================================================  =====  ====  =====
+``ram_write_1`` (``A_WEN`` and ``A_REN``)         21     2     23
+``ram_write_mask_1[0]``                           13     2     15
+``ram_write_mask_1[0]``, clone ``copy0``          14     3     17
+``ram_write_mask_1[24]``                          14     3     17
+``ram_write_mask_1[24]``, clone ``copy1``         13     2     15
+================================================  =====  ====  =====
+
+No register passes 24, so the ECO adds no clone. The other tapped nets come
+from gates, from tie cells or from registers outside the lanes and the
+sequencer (the IMU holding register, the factor writer's write data), which
+the limit does not bind. The generator fails if a register would pass 24.
+Such a register would be cloned in the ECO by a scan flop next to its
+original in the same chain, clocked from the original's leaf buffer, and the
+clone would be listed in the clone list and under the exceptions of the
+sign-off's ``[frozen]`` check with its reason. The clone check runs again on the ECO's final database.
+
+Timing
+~~~~~~
+
+* In ``func``, ``scan_mode`` is 0 by case analysis, so the multiplexer passes
+  ``A_DOUT`` and the fold is not timed. The multiplexer adds one cell to the
+  SRAM read path, which had +1.874 ns on the release 1.2 layout (S11). Every
+  tapped net gets one more pin and the wire to it.
+* In ``capture`` both clocks run at 40 ns with ``scan_mode`` at 1. The fold is
+  timed from the registers behind the tapped nets through the chain and the
+  multiplexer into the read register.
+* In ``shift`` the read register takes its scan input as before. The
+  multiplexer lies on its data input only.
+
+The trial sign-off on the ECO's layout (run obs_t1, a partial run made before
+the antenna diode was added) gave:
+
+==================================  ==========  ==========
+Worst slack (ns)                    S11         obs_t1
+==================================  ==========  ==========
+setup, func, slow corner            +0.528      +0.480
+hold, every mode, fast corner       +0.067      +0.079
+SRAM write, ``u_cov_ram_0``         +0.593      +0.608
+``A_DIN[45]``, slow corner
+setup, capture, slow corner         +1.403      +1.403
+==================================  ==========  ==========
+
+In both runs the worst setup path in ``func`` runs from the memory test's
+self-check bit into a collar's comparator, and the worst in ``capture`` is a
+crossing bound between the clocks. The slack check passed all 51 items and
+the electrical check passed. The release run's figures are given in its run
+record.
+
+Fold table
+~~~~~~~~~~
+
+The tables below are generated, together with ``sram_fold``, from release
+1.2's database. ``make`` generates them again from the rebuilt database and
+fails if they differ from the committed ones (section ECO stage). For each
+macro they give every bit's nets in chain order, and then every tapped net
+that logic drives, with its driver, its source and the source's loads before
+the taps.
+
+.. include:: fold_table.rst
+
+ECO stage
+---------
+
+Release 1.2's RTL, testbench, constraints, layout scripts and synthesis script
+stay exactly as they are and are held in the lock, so ``make`` rebuilds
+release 1.2's database. The ECO works on copies. Its RTL change is the
+wrapper patch and the generated ``sram_fold`` module, its testbench change a
+patch as well, and its layout change a script on a copy of release 1.2's
+final database. The stages run in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 50 30
+
+   * - #
+     - Stage
+     - Work
+     - Kept
+   * - 1
+     - release 1.2
+     - the flow from the checkout to ``12_final``
+     - everything, as committed
+   * - 2
+     - table check
+     - lists every net on a functional macro pin of ``12_final`` with its
+       driver, source and the source's loads, builds the table, the fold
+       module and the text of the fold table, and fails if one of them
+       differs from the committed file or a register would pass 24 loads
+     - the database (read only)
+   * - 3
+     - patched copy
+     - applies the patches to a copy of ``rtl`` and ``tb`` (no offset, no
+       fuzz), adds ``sram_fold``, and synthesizes the copy with release 1.2's
+       synthesis script and constraints
+     - release 1.2's sources
+   * - 4
+     - ``1_cells``
+     - removes the fillers, adds the XOR gates, multiplexers and the
+       ``scan_mode`` tree on free sites, connects the taps, and moves each
+       read register flop's data input from ``A_DOUT`` to its multiplexer
+     - every start cell, its place, orientation and size
+   * - 5
+     - ``2_route``
+     - removes the wires of every net on a pin of a new cell and routes those
+       nets again, incremental global route and then detailed route
+     - the wires of every other net
+   * - 6
+     - antenna check
+     - OpenROAD's check of ``2_route``'s DEF, which names the gate pins that
+       get a diode
+     -
+   * - 7
+     - ``3_final``
+     - a diode beside each named gate pin, the incremental route of those
+       nets, fill, and the database, DEF and netlists; OpenROAD's check of
+       the final DEF must find no violation
+     - as in ``2_route``
+   * - 8
+     - GDS
+     - the merge of the final DEF with the kit's cells and the SRAM
+     -
+   * - 9
+     - tap check
+     - the taps on the final database, after the last repair and route
+     - the database (read only)
+
+In the trial the ECO changed 1,444 nets, and the detailed route was clean
+after one pass of about 17 s.
+
+The ECO builds its cells from the fold table and not by copying cones of the
+synthesized netlist, because the layout's nets carry names that synthesis
+does not know. Equivalence ties the two. The patched RTL is proved against its
+synthesized netlist, and that netlist against the ECO's final netlist with the
+clones folded back into their originals.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration has the level's limits and a ``[frozen]``
+check, which holds ports, pins, pin order, outline, placement and the clock
+tree to the rebuilt ``12_final`` DEF. Its goals repeat the level's (power at
+most 48 mW, memory test at most 8,000 cycles) and add one of at most 1,000
+added cells. The stages keep to it in this way:
+
+* No start cell moves, changes its size or is removed. Only fillers are
+  removed, and the last stage fills again.
+* No flop, clock gate or clock buffer is added, so the chains and the clock
+  tree are those of release 1.2.
+* Only the nets on pins of new cells are routed again. The detailed router can
+  still rework a neighbour's wires where it needs room.
+
+Placement on free sites
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed layout the router's legalizer keeps new cells off sites that
+routed wires cross, and in the trial it put them up to 790 um from their
+targets. The ECO therefore places each new cell itself, on the free run of
+sites nearest to its target, from the gaps between the placed cells of each
+row once the fillers are removed. The targets are:
+
+* for each bit's multiplexer and XOR gates, the read register flop of that
+  bit,
+* for a leaf buffer of the ``scan_mode`` tree, the centre of its eight
+  multiplexers, taken in bit order,
+* for a macro's branch buffer, the centre of its six leaves, and for the root,
+  the mean of the port and the six branches.
+
+The tree is one root on the ``scan_mode`` net, one branch for each macro and
+36 leaves of ``sg13g2_buf_4``. The placement check runs at the end of the
+stage.
+
+Repair
+~~~~~~
+
+Repair after the ECO may size the drivers of tapped nets and adds no buffer on
+them. A buffer between a tap and its pins would leave the buffer and its wire
+outside the fold, and a fault-free capture would still match, because the
+buffer doesn't invert. The stages hold no repair step, because the trial
+closed setup, hold and the electrical limits without one (obs_t1). A repair
+added later keeps to this rule, and the tap check fails a buffer on a tapped
+net.
+
+Antennas
+~~~~~~~~
+
+The router checks antennas after the detailed route, but in the trial its
+check passed a tap that OpenROAD's check of the routed DEF found. The XOR
+input on the net of ``u_sample_ram_gyro``'s ``A_ADDR[2]`` (``net10874``) saw a
+cumulative Metal3 ratio of 225 against 200. The ECO therefore takes the gate
+pins to repair from OpenROAD's check of the routed DEF. The last stage puts an
+``sg13g2_antennanp`` diode on the nearest free sites beside each such pin,
+connects it to the net, and routes that net again. The check of the final
+DEF must find no violation.
+
+Tap check
+~~~~~~~~~
+
+The tap check reads the final database and fails unless, for every net of
+the table,
+
+* all the macro pins that the table gives for the net are still on that one
+  net, with no cell between,
+* the net carries exactly one load among its macro's new cells, and that load
+  is the chain input that the table gives (the multiplexer's fold input for a
+  bit with one net),
+* every XOR gate feeds the next gate of its chain or the multiplexer, the
+  multiplexer's other input is ``A_DOUT`` of that bit, and the multiplexer
+  drives one read register flop.
+
+Its bad case moves one tap to the net ahead of the buffer that drives its
+macro pin, and the check must fail on it. The capture test covers the values
+(section Test model of a wrapper in scan mode).
+
+Test model of a wrapper in scan mode
+------------------------------------
+
+The pattern generator holds ``scan_mode`` at 1 for the whole scan test, as in
+release 1.2. Each SRAM read register bit b then behaves as follows:
+
+===========  ==============  ===============================================
+``scan_en``  ``read_done``   Read register bit b at a ``clk`` edge
+===========  ==============  ===============================================
+1            any             takes its scan input (shift)
+0            1               takes fold bit b of its macro (capture)
+0            0               holds, because its gate is closed
+===========  ==============  ===============================================
+
+Fold bit b is the XOR of the values of the nets that the macro's fold table
+gives for bit b, with every tie net at 1. In a capture cycle these are the
+values that the logic drives from the loaded chains before the capture edge.
+``read_done`` is an ordinary scan flop of the wrapper, and the gate's latch
+takes it while ``clk`` is low, so the value shifted into it decides whether
+that macro's register captures.
+
+* With ``scan_mode`` at 1 the only load of ``A_DOUT`` is the multiplexer's
+  deselected input, so the macro's outputs reach no flop, and the macro can be
+  modelled as a black box with unknown outputs. It is still clocked in shift
+  and capture and may write its array, which no pattern depends on.
+* Every tapped net is a fault site, the tie nets included. An XOR chain passes
+  every change of one input, so a stuck-at fault on a tapped net is found by
+  any pattern that opens the gate and drives the net to the other value. A
+  tie net can only be seen at 1, so its stuck-at-0 fault is found by any
+  pattern that opens the gate, and its stuck-at-1 fault is not testable.
+* The read registers are in ``clk``, so the rule of section Scan capture for
+  captures across the clock domains applies unchanged.
+
+In the final netlist, with W the wrapper's instance (for example
+``u_ingress.u_sample_ram_gyro``) and M its last name, the cells are:
+
+=============================================  ===============================
+Cell                                           Role
+=============================================  ===============================
+``W.read_data[b]$_DFF_P_``                     read register bit b
+``W.read_done$_DFF_PP0_``                      gate enable of the read register
+``eco_observe_M_xor_b_k``                      XOR gate k of bit b (k from 1)
+``eco_observe_M_mux_b``                        multiplexer of bit b
+``eco_observe_mode_root``,                     ``scan_mode`` tree
+``eco_observe_M_mode_branch``,
+``eco_observe_M_mode_k``
+=============================================  ===============================
+
+The memory test must run with ``scan_mode`` at 0. With ``scan_mode`` at 1 the
+read registers load the fold in place of ``A_DOUT``, so all six collars fail
+on the first read and healthy parts are rejected.
+
+The capture test checks this model on the ECO's final netlist. It loads the
+chains with random patterns, gives one ``clk`` capture pulse with ``scan_en``
+low and unloads the chains. Every read register whose gate was open must hold
+the fold that the table gives for the values that the simulation shows on its
+macro's pins before the edge, computed from the table and not from the
+netlist. Over the patterns every functional net must be seen at 0 and at 1,
+and every tie net at 1. Its bad cases, a netlist with one tap tied to 0 and
+one with two taps swapped between bits, must fail at that macro and bit.

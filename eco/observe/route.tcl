@@ -36,7 +36,7 @@ report_worst_slack -min
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -output_drc $::env(ECO_REPORTS)/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $::env(ECO_REPORTS)/antenna_route.rpt
+check_antennas -report_file $::env(ECO_REPORTS)/antenna_router.rpt
 
 write_db $::env(ECO_RESULTS)/2_route.odb
 write_def $::env(ECO_RESULTS)/2_route.def
