@@ -719,7 +719,8 @@ eco-synth: $(ECO_NETLIST)
 
 # ECO stages: $(1) stage, $(2) script, $(3) inputs
 ECO_ENV = FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
-          ECO_TABLE=eco/observe/fold.tsv ECO_ANTENNA_REPORT=$(ECO_REPORTS)/antenna_route.rpt
+          ECO_TABLE=eco/observe/fold.tsv ECO_ANTENNA_REPORT=$(ECO_REPORTS)/antenna_route.rpt \
+          ECO_CLOCK_SPANS=$(ECO)/clock_spans.txt
 
 define eco_stage
 $(STAMPS)/eco_$(1): $(3) FORCE
@@ -736,9 +737,34 @@ $(ECO_RESULTS)/0_start.odb: $(RESULTS)/12_final.odb $(ECO)/fold.tsv
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(eval $(call eco_stage,1_cells,cells,$(ECO_RESULTS)/0_start.odb eco/observe/fold.tsv))
+# CLOCK WIRES
+# The Metal1 runs of the clock nets, which new cells keep clear of, and the comparison of every clock net's
+# wiring between release 1.2 and the ECO, which fails on any difference.
+$(ECO)/clock_spans.txt: $(RESULTS)/12_final.odb eco/observe/clock_wires.py
+	python3 eco/observe/clock_wires.py spans $(RESULTS)/12_final.def $@
+
+$(ECO_REPORTS)/clock_wires.txt: $(ECO_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	python3 eco/observe/clock_wires.py compare $(RESULTS)/12_final.def $(ECO_RESULTS)/3_final.def $@ || { grep FAIL $@; exit 1; }
+	@tail -2 $@
+
+.PHONY: clock-wires clock-wires-bad
+clock-wires: $(ECO_REPORTS)/clock_wires.txt
+
+# The bad case moves the first wire of the first clock leaf net by one track.
+clock-wires-bad: $(ECO_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	@mkdir -p $(ECO)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); net = text.index("- clknet_leaf_"); \
+	  match = re.compile(r"ROUTED (\w+) \( (\d+)").search(text, net); \
+	  text = text[:match.start(2)] + str(int(match.group(2)) + 480) + text[match.end(2):]; open(sys.argv[2], "w").write(text)' \
+	  $(ECO_RESULTS)/3_final.def $(ECO)/bad/3_final.def
+	! cmp -s $(ECO_RESULTS)/3_final.def $(ECO)/bad/3_final.def
+	if python3 eco/observe/clock_wires.py compare $(RESULTS)/12_final.def $(ECO)/bad/3_final.def $(ECO)/bad/clock_wires.txt; then \
+	  echo "the clock wire comparison passed a moved clock wire"; exit 1; fi
+	@grep FAIL $(ECO)/bad/clock_wires.txt
+
+$(eval $(call eco_stage,1_cells,cells,$(ECO_RESULTS)/0_start.odb eco/observe/fold.tsv $(ECO)/clock_spans.txt))
 $(eval $(call eco_stage,2_route,route,$(ECO_RESULTS)/1_cells.odb))
-$(eval $(call eco_stage,3_final,final,$(ECO_RESULTS)/2_route.odb $(ECO_REPORTS)/antenna_route.rpt))
+$(eval $(call eco_stage,3_final,final,$(ECO_RESULTS)/2_route.odb $(ECO_REPORTS)/antenna_route.rpt $(ECO)/clock_spans.txt))
 
 # ANTENNAS
 # OpenROAD's check of the routed DEF picks the gates that get a diode in the last stage, and must find
@@ -779,7 +805,8 @@ tap-check-bad: $(ECO_RESULTS)/3_final.odb eco/observe/tap_check.tcl tests/eco/ta
 	  echo "the tap check passed a tap ahead of a buffer"; exit 1; fi
 	@grep FAIL $(BUILD)/bad/tap_check.txt
 
-eco: $(ECO_RESULTS)/3_final.gds $(ECO_NETLIST) $(ECO_REPORTS)/antenna_final.rpt $(ECO_REPORTS)/tap_check.txt
+eco: $(ECO_RESULTS)/3_final.gds $(ECO_NETLIST) $(ECO_REPORTS)/antenna_final.rpt $(ECO_REPORTS)/clock_wires.txt \
+     $(ECO_REPORTS)/tap_check.txt
 
 eco-signoff-front: eco-source
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/observe_front
@@ -841,5 +868,6 @@ eco-checks: eco-view
 	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_ECO_NAME)" $(foreach file,$(ECO_VIEW_FINAL) $(ECO_VIEW_STAGES) $(ECO_NETLIST),-o $(file)) \
 	    || status=1; \
 	  $(MAKE) -k eco-equiv eco-equiv-bad capture-test capture-test-bad tap-check tap-check-bad xprop-netlist xprop-netlist-bad \
+	    clock-wires clock-wires-bad \
 	    || status=1; \
 	  exit $$status

@@ -29,9 +29,15 @@ dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
+
+# REPAIR
+# Repair may size the drivers of tapped nets but adds no buffer on them. On the global routes the changed
+# nets broke no slew, capacitance or fanout limit and no path failed, so the stage sizes nothing; these
+# reports show it for each run.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_REPORTS)/electrical_global_route.txt
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \

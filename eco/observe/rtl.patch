@@ -81,22 +81,23 @@ diff --git a/rtl/sram_256x48.sv b/rtl/sram_256x48.sv
      logic        read_done;
      logic        read_clock;
  
-@@ -57,10 +60,24 @@ module sram_256x48 (
+@@ -57,10 +60,25 @@ module sram_256x48 (
          .A_BIST_BM   (bist_mask)
      );
  
 +    // OBSERVATION
-+    // In scan mode the read register captures an XOR fold of every functional input pin, so that scan sees
-+    // the logic, buffers and tie cells that drive the macro.
++    // In scan mode the read register captures an XOR fold of every functional input pin and the test enable,
++    // so that scan sees the logic, buffers and tie cells that drive the macro.
 +    sram_fold #(
 +        .MACRO (MACRO)
 +    ) u_fold (
-+        .enable     (enable),
-+        .write      (write),
-+        .address    (address),
-+        .write_data (write_data),
-+        .write_mask (write_mask),
-+        .word       (observed_inputs)
++        .enable      (enable),
++        .write       (write),
++        .address     (address),
++        .write_data  (write_data),
++        .write_mask  (write_mask),
++        .bist_enable (bist_enable),
++        .word        (observed_inputs)
 +    );
 +
      // READ REGISTER
@@ -108,7 +109,7 @@ diff --git a/rtl/sram_256x48.sv b/rtl/sram_256x48.sv
      always_ff @(posedge clk or negedge reset_n) begin
          if (!reset_n) begin
              read_done <= 1'b0;
-@@ -78,7 +95,7 @@ module sram_256x48 (
+@@ -78,7 +96,7 @@ module sram_256x48 (
      );
  
      always_ff @(posedge read_clock) begin

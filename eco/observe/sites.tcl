@@ -1,7 +1,8 @@
 # FREE SITES
 # The router's legalizer keeps new cells off sites that routed wires cross, and on this layout it put them up
 # to 790 um away. New cells take instead the free run of sites nearest to their target, from the gaps
-# between the placed cells of each row.
+# between the placed cells of each row. Sites under the clock nets' Metal1 runs, and two sites either side,
+# stay empty too, so that the router has no reason to touch the tree's wires.
 proc free_sites {} {
   global free_rows site_width_dbu
   set block [ord::get_db_block]
@@ -22,6 +23,18 @@ proc free_sites {} {
       dict lappend taken [expr {$row_base + $index * $row_height}] [list [$box xMin] [$box xMax]]
     }
   }
+  set spans [open $::env(ECO_CLOCK_SPANS)]
+  while {[gets $spans line] >= 0} {
+    lassign $line x0 x1 y0 y1
+    set clearance [expr {2 * $site_width_dbu}]
+    set first [expr {max(0, ($y0 - $row_base) / $row_height)}]
+    set last [expr {max(0, ($y1 - $row_base) / $row_height)}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend taken [expr {$row_base + $index * $row_height}] [list [expr {$x0 - $clearance}] [expr {$x1 + $clearance}]]
+    }
+  }
+  close $spans
+
   set free_rows {}
   dict for {y row} $rows {
     lassign $row x0 x1 orient

@@ -1,5 +1,5 @@
-# Lists each net that reaches a functional input pin of an SRAM macro in the frozen database, with its
-# driver, the register behind it and that register's loads.
+# Lists each net that reaches a functional input pin or the test enable of an SRAM macro in the frozen
+# database, with its driver, the register behind it and that register's loads.
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -65,7 +65,7 @@ foreach name [lsort $macros] {
   set pins_of {}
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^A_(MEN|WEN|REN|ADDR|DIN|BM|DLY)} $pin]} continue
+    if {![regexp {^A_(MEN|WEN|REN|ADDR|DIN|BM|DLY|BIST_EN)} $pin]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} { error "$name/$pin is not connected" }
     dict lappend pins_of [$net getName] $pin

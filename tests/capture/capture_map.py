@@ -19,7 +19,7 @@ OUTPUTS = ("X", "Y", "Q", "GCLK", "L_HI", "L_LO")
 # FUNCTIONAL INPUT PINS OF A MACRO
 # Index order of the testbench's pin vector, lowest bit first.
 PIN_NAMES = ["A_MEN", "A_WEN", "A_REN", "A_DLY"] + [f"A_ADDR[{i}]" for i in range(8)] \
-    + [f"A_DIN[{i}]" for i in range(48)] + [f"A_BM[{i}]" for i in range(48)]
+    + [f"A_DIN[{i}]" for i in range(48)] + [f"A_BM[{i}]" for i in range(48)] + ["A_BIST_EN"]
 PIN_INDEX = {name: index for index, name in enumerate(PIN_NAMES)}
 
 
@@ -227,7 +227,7 @@ def main(netlist_path, table_path, report_path, map_path):
     lines.append("function automatic void sample_pins(ref logic [PINS-1:0] value [MACROS]);")
     for number, macro, *_ in macro_lines:
         path = f"dut.{escaped(macro)}"
-        parts = [f"{path}.A_BM", f"{path}.A_DIN", f"{path}.A_ADDR", f"{path}.A_DLY", f"{path}.A_REN",
+        parts = [f"{path}.A_BIST_EN", f"{path}.A_BM", f"{path}.A_DIN", f"{path}.A_ADDR", f"{path}.A_DLY", f"{path}.A_REN",
                  f"{path}.A_WEN", f"{path}.A_MEN"]
         lines.append(f"    value[{number}] = {{{', '.join(parts)}}};")
     lines.append("endfunction")
