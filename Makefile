@@ -676,7 +676,8 @@ ECO_PATCHES := eco/observe/rtl.patch eco/observe/tb.patch
 
 # The patches must apply with no offset and no fuzz.
 $(STAMPS)/eco_source: FORCE
-	$(call stamp,eco_source,$(RTL_FILES) tb/kampen_ipu_tb.sv $(ECO_PATCHES) eco/observe/sram_fold.sv,true)
+	$(call stamp,eco_source,$(RTL_FILES) tb/kampen_ipu_tb.sv $(ECO_PATCHES) eco/observe/sram_fold.sv eco/observe/fold.tsv \
+	  eco/observe/bench_fold.py,true)
 
 $(ECO_SRC)/rtl/sram_fold.sv: $(STAMPS)/eco_source
 	rm -rf $(ECO_SRC)
@@ -686,6 +687,7 @@ $(ECO_SRC)/rtl/sram_fold.sv: $(STAMPS)/eco_source
 	  patch -d $(ECO_SRC) -p1 -F 0 --no-backup-if-mismatch --batch < $$patch > $(ECO_SRC)/patch.log 2>&1 \
 	    && ! grep -q -E "offset|fuzz|FAILED|rej" $(ECO_SRC)/patch.log || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
 	done
+	python3 eco/observe/bench_fold.py eco/observe/fold.tsv --check $(ECO_SRC)/tb/kampen_ipu_tb.sv
 	cp eco/observe/sram_fold.sv $@
 
 eco-source: $(ECO_SRC)/rtl/sram_fold.sv
