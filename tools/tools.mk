@@ -12,10 +12,10 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg1
                   sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_ebufn* sg13g2_einvn* \
                   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 
-# synthesis: $(1) output folder, $(2) log
+# synthesis: $(1) output folder, $(2) log, $(3) optional settings that override these, such as RTL_FILES
 define run_synth
 env SYNTH_OUT=$(1) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) THREADS=$(THREADS) \
-    DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(SYNTH) tools/synth.tcl > $(2) 2>&1
+    DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(3) $(SYNTH) tools/synth.tcl > $(2) 2>&1
 endef
 
 # layout stage: $(1) script, $(2) log
