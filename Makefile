@@ -1,5 +1,7 @@
 TOP := kampen_ipu
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# release 1.2's RTL, whatever RTL_FILES a sub-make is given
+LEVEL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 CONFIG := signoff/$(TOP).toml
 
@@ -669,14 +671,14 @@ ECO_REPORTS := $(ECO)/reports
 ECO_LOGS := $(ECO)/logs
 ECO_NETLIST := $(ECO)/synth/$(TOP).v
 ECO_CONFIG := signoff/$(TOP)_observe.toml
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES)) $(ECO_SRC)/rtl/sram_fold.sv
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(LEVEL_RTL_FILES)) $(ECO_SRC)/rtl/sram_fold.sv
 ECO_PATCHES := eco/observe/rtl.patch eco/observe/tb.patch
 
 .PHONY: eco eco-source eco-synth eco-table eco-signoff eco-signoff-front tap-check tap-check-bad
 
 # The patches must apply with no offset and no fuzz.
 $(STAMPS)/eco_source: FORCE
-	$(call stamp,eco_source,$(RTL_FILES) tb/kampen_ipu_tb.sv $(ECO_PATCHES) eco/observe/sram_fold.sv eco/observe/fold.tsv \
+	$(call stamp,eco_source,$(LEVEL_RTL_FILES) tb/kampen_ipu_tb.sv $(ECO_PATCHES) eco/observe/sram_fold.sv eco/observe/fold.tsv \
 	  eco/observe/bench_fold.py,true)
 
 $(ECO_SRC)/rtl/sram_fold.sv: $(STAMPS)/eco_source
@@ -710,12 +712,11 @@ $(STAMPS)/eco_synth: $(SRAM_LIB) $(ECO_SRC)/rtl/sram_fold.sv FORCE
 	$(call stamp,eco_synth,$(ECO_RTL_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk constraints/kampen_ipu.sdc $(FUNC_SDC) \
 	  constraints/crossings.sdc,$(SYNTH_VERSION))
 
+# RTL_FILES is set in the recipe alone, since a target-specific value would reach release 1.2's stages too.
 $(ECO_NETLIST): $(STAMPS)/eco_synth
 	@mkdir -p $(@D) $(ECO_LOGS)
-	$(call run_synth,$(@D),$(ECO_LOGS)/synth.log) || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
+	$(call run_synth,$(@D),$(ECO_LOGS)/synth.log,RTL_FILES="$(ECO_RTL_FILES)") || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 	tools/log_check.sh synth $(ECO_LOGS)/synth.log
-
-$(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
 
 eco-synth: $(ECO_NETLIST)
 
@@ -826,17 +827,17 @@ $(ECO_FOLDED): $(ECO_RESULTS)/3_final.v scripts/merge_clones.py
 .PHONY: eco-equiv eco-equiv-bad eco-checks eco-view
 
 eco-equiv: $(ECO_FOLDED) $(ECO_NETLIST)
-	$(call run_equiv,$(ECO)/equiv,$(ECO_NETLIST),$(ECO)/synth/stages,$(ECO_FOLDED))
+	tools/equiv.sh $(ECO)/equiv $(ECO_NETLIST) $(ECO)/synth/stages "$(ECO_RTL_FILES)" $(TOP) $(THREADS) $(ECO_FOLDED)
 
 # The bad case turns the first two-input NAND of the folded netlist into a NOR.
 eco-equiv-bad: $(ECO_FOLDED) $(ECO_NETLIST)
 	@mkdir -p $(ECO)/bad
 	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(ECO_FOLDED) > $(ECO)/bad/3_final_folded.v
 	! cmp -s $(ECO_FOLDED) $(ECO)/bad/3_final_folded.v
-	if $(call run_equiv,$(ECO)/equiv_bad,$(ECO_NETLIST),$(ECO)/synth/stages,$(ECO)/bad/3_final_folded.v); then \
+	if tools/equiv.sh $(ECO)/equiv_bad $(ECO_NETLIST) $(ECO)/synth/stages "$(ECO_RTL_FILES)" $(TOP) $(THREADS) \
+	  $(ECO)/bad/3_final_folded.v; then \
 	  echo "the equivalence job passed a netlist with a changed gate"; exit 1; fi
 
-eco-equiv eco-equiv-bad: RTL_FILES := $(ECO_RTL_FILES)
 
 include tests/capture/capture.mk
 include tests/xprop/xprop_netlist.mk
