@@ -218,8 +218,9 @@ def main(netlist_path, table_path, report_path, map_path):
     constant_array("row_macro [ROWS]", [row["macro_number"] for row in rows])
     constant_array("row_bit [ROWS]", [row["bit"] for row in rows])
     constant_array("row_pin [ROWS]", [str(PIN_INDEX[row["pin"]]) for row in rows])
-    constant_array("row_tie [ROWS]", [("1" if row["term"] == "1'b1" else "0" if row["term"] == "1'b0" else "-1")
-                             for row in rows])
+    # The collar holds its test enable low while scan_mode is 1, so that net is a constant 0 here, as a tie is.
+    constants = {"1'b1": "1", "1'b0": "0", "bist_enable": "0"}
+    constant_array("row_tie [ROWS]", [constants.get(row["term"], "-1") for row in rows])
     constant_array("row_net [ROWS]", [chr(34) + row["net"] + chr(34) for row in rows], "string")
 
     # pin values and gated clocks by hierarchical reference

@@ -244,7 +244,8 @@ module kampen_ipu_capture_tb;
                 errors++;
         end
 
-        // Tie nets are constant by design, so they count when seen at their constant and never at the other.
+        // Tie nets, and the test enables that scan mode holds low, are constant by design, so they count when seen
+        // at their constant and never at the other.
         toggled = 0;
         constant = 0;
         stuck = 0;
