@@ -462,3 +462,70 @@ The specification gives the design (sections Observation of the SRAM inputs
      - The specification's memory-test procedure and the integration notes
        state that the test runs with ``scan_mode`` at 0
      - the documents; no run
+
+Findings 46 to 51 come from a second review of the detailed design, by a
+reviewer who received only the statement of work, the plan and the
+specification's release 1.3 sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 35 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - A stuck-at-1 on the part of ``A_BIST_EN``'s net that serves only the
+       macro pin hands the macro to its test port for good, so every
+       functional access fails. The memory test raises ``A_BIST_EN`` anyway
+       and passes, and scan does not see the pin
+     - medium
+     - Each macro's ``A_BIST_EN`` net is folded too, one tap with a class of
+       its own from its source; ``scan_mode`` holds the net at 0, so any
+       capture with the gate open finds the stuck-at-1
+     - tap check; capture test (the net seen at 0 with the gate open)
+   * - 47
+     - The plan's repair step was dropped from the stages, and the text said
+       that no start cell changes size, against the rule that repair may size
+       the drivers of tapped nets
+     - low
+     - The route stage reports slack and the slew, capacitance and fanout
+       violators on the global routes, and the stage sizes nothing when none
+       is found; the text allows sizing, which keeps a cell's name and place
+     - the ECO's release sign-off: setup and hold in func, shift and
+       capture at every corner, and the electrical check
+   * - 48
+     - Antenna diodes are added in the last stage, after the loads of the
+       registers behind the taps were counted, so a diode on a tapped net
+       adds a load that the count did not see
+     - low
+     - The clone check on the ECO's final netlist counts a diode's input as
+       a load; the tap check does not count diodes as taps; the placement
+       check runs after the diodes and the fill
+     - clone check on the ECO's database
+   * - 49
+     - A new cell placed on sites under a clock leaf's Metal1 run made the
+       router rewire that leaf, while the stage table said that every other
+       net kept its wires
+     - low
+     - New cells keep clear of the clock nets' Metal1 runs, with two sites
+       either side; every clock net's wiring is compared with release 1.2's
+       final DEF, and the stage table says that signal nets near new cells
+       may be rewired
+     - clock-wires and its bad case (one clock wire moved by a track)
+   * - 50
+     - The capture test's rule that a net be seen at 0 and at 1 might count
+       patterns in which its macro's gate was closed, where the net reaches
+       no flop
+     - low
+     - None needed: the test counts a net as seen only in patterns with its
+       macro's gate open, and the specification now says so
+     - the capture test
+   * - 51
+     - The Taps text gave a covariance mask net two to six ``A_BM`` pins, but
+       ``net15124`` of ``u_cov_ram_1`` reaches ``A_BM[35]`` alone
+     - low
+     - Text corrected
+     - none (documents)

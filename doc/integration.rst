@@ -271,11 +271,13 @@ each and chain 8 held 79, 8,565 flops in all.
   closed shows in capture. The pattern generator treats them as ordinary
   scan flops.
 * From release 1.3 each SRAM read register observes its macro's functional
-  inputs. With ``scan_mode`` high and ``scan_en`` low, a read register whose
-  wrapper's ``read_done`` flop holds 1 captures an XOR fold of the nets on
-  its macro's inputs, tie nets included, and the macro's outputs reach no
-  flop. The specification gives the model and the fold table of every macro
-  (section Test model of a wrapper in scan mode).
+  inputs and ``A_BIST_EN``, 109 pins on each macro. With ``scan_mode`` high
+  and ``scan_en`` low, a read register whose wrapper's ``read_done`` flop
+  holds 1 captures an XOR fold of the nets on those pins, tie nets included,
+  and the macro's outputs reach no flop. ``A_BIST_EN`` is 0 there, so a
+  pattern that opens the gate finds it stuck at 1. The specification gives
+  the model and the fold table of every macro (section Test model of a
+  wrapper in scan mode).
 * In functional use both scan controls must be held at 0, and the scan
   outputs carry no defined value.
 
@@ -313,7 +315,8 @@ reaches the arrays only through their test ports. In release 1.2 the
 functional SRAM inputs are observed by neither the test nor scan, and a
 functional pattern covers them: a fixed window loaded through the IMU port,
 reintegrated and its factor compared on the stream with the model's. From
-release 1.3 scan observes every net on those inputs (see Scan above).
+release 1.3 scan observes every net on those inputs and on each macro's
+``A_BIST_EN`` (see Scan above).
 
 Checks of the views
 -------------------
@@ -363,8 +366,8 @@ Open weaknesses
   timing.
 * No fault simulation was run, of the functional SRAM pattern or of scan
   patterns. In release 1.3 the capture test checks on the final netlist that
-  every net on a functional SRAM input reaches its fold bit, which gives no
-  coverage figure for a pattern set.
+  every net on a functional SRAM input or an ``A_BIST_EN`` pin reaches its
+  fold bit, which gives no coverage figure for a pattern set.
 * The memory test's checkerboard is logical (alternate data bits, inverted on
   alternate addresses). The kit's views do not give the macro's physical bit
   map, so neighbouring cells may hold equal values in that step.

@@ -887,23 +887,23 @@ cells, is synthesis noise in unchanged units. The layout adds the
 ``scan_en`` tree's 1,316 buffers.
 
 Release 1.3 leaves release 1.2's synthesized logic as it is. The ECO adds
-cells to the routed layout (section ECO stage). In the trial, whose layout
-the sign-off run obs_t1 checked, it added 600:
+cells to the routed layout (section ECO stage). In the ECO stage run of commit
+514c2c0 it added 605:
 
 =====================  =====  ====================================================
 Cell                   Count  Use
 =====================  =====  ====================================================
-``sg13g2_xor2_1``      268    fold gates
+``sg13g2_xor2_1``      274    fold gates
 ``sg13g2_mux2_1``      288    read register input, one for each bit
 ``sg13g2_buf_4``       43     ``scan_mode`` tree: one root, six branches and 36
                               leaves of up to 8 selects
-``sg13g2_antennanp``   1      antenna diode
-total                  600
+``sg13g2_antennanp``   0      antenna diodes
+total                  605
 =====================  =====  ====================================================
 
-The logic cells do not depend on the route, and the diodes do, so the release
-run's count is given in its run record. The ECO's goal is at most 1,000 added
-cells.
+The fold gates, multiplexers and buffers follow from the fold table and do not
+depend on the route. The diodes do, and that run needed none. The ECO's goal
+is at most 1,000 added cells.
 
 Memories
 --------
@@ -974,11 +974,12 @@ clock gate, and the collar ``u_collar``. ``A_BIST_CLK`` takes the same net as
 is tied to 1. The functional inputs (``A_MEN``, ``A_WEN``, ``A_REN``,
 ``A_ADDR``, ``A_DIN``, ``A_BM``) are driven exactly as in release 1.1, with no
 new logic and no new load, because the tightest paths of the block end there.
-Release 1.3 adds one tap to each of these nets and to each tie net
-(section Observation of the SRAM inputs (release 1.3)).
-``A_BIST_EN`` is the collar's enable flop and not ``scan_mode``, so scan shift
-and capture never hand a macro to its test port, whose datasheet allows no
-access next to an ``A_BIST_EN`` edge.
+Release 1.3 adds one tap to each of these nets, to each tie net and to the
+net on ``A_BIST_EN`` (section Observation of the SRAM inputs (release 1.3)).
+``A_BIST_EN`` comes from the collar's enable flop and not from ``scan_mode``,
+and it is held low while ``scan_mode`` is 1, so scan shift and capture never
+hand a macro to its test port, whose datasheet allows no access next to an
+``A_BIST_EN`` edge.
 
 The read register (``read_register``, 48 flops) moved into the wrapper from
 the units that own the macros. Its gate opens on ``read_done``, a flop that
@@ -1468,10 +1469,10 @@ In release 1.2 the functional inputs of the six macros end at a black box for
 scan, and the memory test reaches the arrays only through the test port. A
 stuck-at fault in the logic, buffers, tie cells and wires in front of those
 pins escapes both. Release 1.3 lets scan observe them. In scan mode each
-wrapper's read register captures an XOR fold of its macro's functional input
-nets in place of ``A_DOUT``. The change is made as an ECO on release 1.2's
-routed database (section ECO stage), so the floorplan, placement, clock tree
-and chains stay as they are.
+wrapper's read register captures an XOR fold of the nets on its macro's
+functional inputs and test enable in place of ``A_DOUT``. The change is made
+as an ECO on release 1.2's routed database (section ECO stage), so the
+floorplan, placement, clock tree and chains stay as they are.
 
 Wrapper
 ~~~~~~~
@@ -1485,7 +1486,7 @@ read register:
 ``scan_mode``  Read register input
 =============  ==========================================
 0              ``A_DOUT``, as in release 1.2
-1              the fold of the macro's functional inputs
+1              the fold of the macro's input nets
 =============  ==========================================
 
 The read register's gate is unchanged. It opens on ``read_done`` or, through
@@ -1493,19 +1494,28 @@ the gate's test enable, on ``scan_en``. No flop, clock gate or clock-tree sink
 is added, so the chains and their lengths stay as in release 1.2.
 
 The folded pins are the functional inputs ``A_MEN``, ``A_WEN``, ``A_REN``,
-``A_ADDR[7:0]``, ``A_DIN[47:0]``, ``A_BM[47:0]`` and ``A_DLY``, 108 pins on
-each macro. The clock pins are not folded, and neither is the test port,
-which the memory test checks.
+``A_ADDR[7:0]``, ``A_DIN[47:0]``, ``A_BM[47:0]`` and ``A_DLY``, and the test
+enable ``A_BIST_EN``, 109 pins on each macro. The clock pins are not folded,
+and neither are the other pins of the test port, which the memory test checks.
+
+``A_BIST_EN`` is folded because the memory test cannot see its worst fault. A
+stuck-at-1 on the part of its net that serves only the macro pin hands the
+macro to its test port for good, so every functional access fails. The memory
+test raises ``A_BIST_EN`` anyway and passes, and in release 1.2 scan does not
+see the pin. In scan mode the net is held at 0 (section Memory test), so the
+fold finds the stuck-at-1. A stuck-at-0 keeps the macro off its test port,
+which the memory test's reads show.
 
 Taps
 ~~~~
 
 The fold is built from nets, not pins. Every distinct net that reaches a
-functional pin is tapped once, on that net itself, after the last repair or
+folded pin is tapped once, on that net itself, after the last repair or
 hold buffer, so that every cell and wire up to the pins lies inside the fold.
 A net that reaches several pins gets one tap. A covariance mask net reaches
-two to six ``A_BM`` pins, and 16 write-data nets of ``u_cov_ram_1`` reach
-both ``A_DIN[k]`` and ``A_DIN[k+24]``. The nets carry the layout's names,
+one to six ``A_BM`` pins (``net15124`` of ``u_cov_ram_1`` reaches
+``A_BM[35]`` alone), and 16 write-data nets of ``u_cov_ram_1`` reach both
+``A_DIN[k]`` and ``A_DIN[k+24]``. The nets carry the layout's names,
 which the ECO stage finds from the macro pins by query.
 
 Tied pins are observed too. The sample and factor RAMs tie every ``A_BM`` pin
@@ -1520,13 +1530,13 @@ fails on one that is.
 ======================  ===========  ========  =========
 Macro                   Tapped nets  Tie nets  XOR gates
 ======================  ===========  ========  =========
-``u_sample_ram_gyro``   108          49        60
-``u_sample_ram_accel``  108          49        60
-``u_cov_ram_0``         70           1         22
-``u_cov_ram_1``         54           1         6
-``u_factor_ram_0``      108          49        60
-``u_factor_ram_1``      108          49        60
-total                   556          198       268
+``u_sample_ram_gyro``   109          49        61
+``u_sample_ram_accel``  109          49        61
+``u_cov_ram_0``         71           1         23
+``u_cov_ram_1``         55           1         7
+``u_factor_ram_0``      109          49        61
+``u_factor_ram_1``      109          49        61
+total                   562          198       274
 ======================  ===========  ========  =========
 
 Every bit is a chain. Its first two nets enter the first XOR gate, and every
@@ -1555,11 +1565,12 @@ The generator puts every tapped net into a class, and nets of one class are
 equal or complementary in every state. ``A_WEN`` and ``A_REN`` form one
 class, each mask half another. Every other net belongs to the class of its
 source, the first cell behind it that is not a buffer, inverter or delay cell,
-with a clone counted as its original. Tie nets are constants.
+with a clone counted as its original. The net on ``A_BIST_EN`` thus has a
+class of its own. Tie nets are constants.
 
 The nets are taken in pin order (``A_DIN``, ``A_ADDR``, ``A_MEN``, ``A_WEN``,
-``A_REN``, ``A_BM``, ``A_DLY``). Net n tries bit n mod 48 first and then the
-following bits, and it is not added to a bit
+``A_REN``, ``A_BM``, ``A_DLY``, ``A_BIST_EN``). Net n tries bit n mod 48 first
+and then the following bits, and it is not added to a bit
 
 * that already holds a net of its class, or
 * whose chain so far would give the new gate two inputs that are equal or
@@ -1578,6 +1589,12 @@ two. Bit 11 takes ``A_DIN[11]``, the tie net of ``A_BM[0]`` and the tie net of
 second takes their XOR and the other tie, so neither gate takes two
 constants. The two constants cancel in the fault-free value, but a tie net
 stuck at 0 still inverts the bit.
+
+In scan mode the net on ``A_BIST_EN`` is a constant 0 as well. It is the last
+net of bit 12 on the sample and factor RAMs, after ``A_DIN[12]`` and the tie
+of ``A_BM[1]``, of bit 22 on ``u_cov_ram_0`` after ``A_DIN[22]``, and of bit 6
+on ``u_cov_ram_1`` after ``A_DIN[6]``. Each of these chains holds a
+write-data net, so no gate takes two constants.
 
 Loads of the registers behind the taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1607,7 +1624,9 @@ the limit does not bind. The generator fails if a register would pass 24.
 Such a register would be cloned in the ECO by a scan flop next to its
 original in the same chain, clocked from the original's leaf buffer, and the
 clone would be listed in the clone list and under the exceptions of the
-sign-off's ``[frozen]`` check with its reason. The clone check runs again on the ECO's final database.
+sign-off's ``[frozen]`` check with its reason. The clone check runs again on
+the ECO's final netlist, where it also counts the input of every antenna diode
+as a load (section Antennas).
 
 Timing
 ~~~~~~
@@ -1622,24 +1641,30 @@ Timing
 * In ``shift`` the read register takes its scan input as before. The
   multiplexer lies on its data input only.
 
-The trial sign-off on the ECO's layout (run obs_t1, a partial run made before
-the antenna diode was added) gave:
+The route stage reports the worst slack on the global routes in ``func``
+(section Repair). In the ECO stage run of commit 514c2c0 it was +0.57 ns for
+setup and +0.09 ns for hold at that estimate. The ECO's sign-off gives the
+routed figures of every mode and corner.
 
-==================================  ==========  ==========
-Worst slack (ns)                    S11         obs_t1
-==================================  ==========  ==========
+An earlier trial, the partial sign-off run obs_t1, checked a layout without
+the taps on ``A_BIST_EN``, before that layout's antenna diode was added. Its figures
+belong to that trial's database and not to the current one:
+
+==================================  ==========  ==============
+Worst slack (ns)                    S11         obs_t1 (trial)
+==================================  ==========  ==============
 setup, func, slow corner            +0.528      +0.480
 hold, every mode, fast corner       +0.067      +0.079
 SRAM write, ``u_cov_ram_0``         +0.593      +0.608
 ``A_DIN[45]``, slow corner
 setup, capture, slow corner         +1.403      +1.403
-==================================  ==========  ==========
+==================================  ==========  ==============
 
 In both runs the worst setup path in ``func`` runs from the memory test's
 self-check bit into a collar's comparator, and the worst in ``capture`` is a
-crossing bound between the clocks. The slack check passed all 51 items and
-the electrical check passed. The release run's figures are given in its run
-record.
+crossing bound between the clocks. In the trial the slack check passed all 51
+items and the electrical check passed. The release run's figures are given in
+its run record.
 
 Fold table
 ~~~~~~~~~~
@@ -1677,7 +1702,7 @@ final database. The stages run in this order:
      - everything, as committed
    * - 2
      - table check
-     - lists every net on a functional macro pin of ``12_final`` with its
+     - lists every net on a folded macro pin of ``12_final`` with its
        driver, source and the source's loads, builds the table, the fold
        module and the text of the fold table, and fails if one of them
        differs from the committed file or a register would pass 24 loads
@@ -1691,14 +1716,18 @@ final database. The stages run in this order:
    * - 4
      - ``1_cells``
      - removes the fillers, adds the XOR gates, multiplexers and the
-       ``scan_mode`` tree on free sites, connects the taps, and moves each
-       read register flop's data input from ``A_DOUT`` to its multiplexer
-     - every start cell, its place, orientation and size
+       ``scan_mode`` tree on free sites clear of the clock nets' Metal1
+       runs, connects the taps, moves each read register flop's data input
+       from ``A_DOUT`` to its multiplexer, and checks the placement
+     - every start cell, its place and orientation
    * - 5
      - ``2_route``
      - removes the wires of every net on a pin of a new cell and routes those
-       nets again, incremental global route and then detailed route
-     - the wires of every other net
+       nets again, incremental global route and then detailed route; reports
+       the worst slack and the slew, capacitance and fanout violators on the
+       global routes
+     - every clock net's wires; the router may rewire signal nets near new
+       cells
    * - 6
      - antenna check
      - OpenROAD's check of ``2_route``'s DEF, which names the gate pins that
@@ -1707,8 +1736,8 @@ final database. The stages run in this order:
    * - 7
      - ``3_final``
      - a diode beside each named gate pin, the incremental route of those
-       nets, fill, and the database, DEF and netlists; OpenROAD's check of
-       the final DEF must find no violation
+       nets, fill, the placement check, and the database, DEF and netlists;
+       OpenROAD's check of the final DEF must find no violation
      - as in ``2_route``
    * - 8
      - GDS
@@ -1716,11 +1745,17 @@ final database. The stages run in this order:
      -
    * - 9
      - tap check
-     - the taps on the final database, after the last repair and route
+     - the taps on the final database, after the last route
      - the database (read only)
+   * - 10
+     - clock wires
+     - compares every clock net's wiring in the final DEF with release 1.2's
+       final DEF, and fails on a clock net that differs or is new
+     - the DEFs (read only)
 
-In the trial the ECO changed 1,444 nets, and the detailed route was clean
-after one pass of about 17 s.
+In the ECO stage run of commit 514c2c0 the route stage routed 1,456 changed
+nets again. The detailed route had 484 violations after its first pass and
+none after the next.
 
 The ECO builds its cells from the fold table and not by copying cones of the
 synthesized netlist, because the layout's nets carry names that synthesis
@@ -1737,18 +1772,26 @@ tree to the rebuilt ``12_final`` DEF. Its goals repeat the level's (power at
 most 48 mW, memory test at most 8,000 cycles) and add one of at most 1,000
 added cells. The stages keep to it in this way:
 
-* No start cell moves, changes its size or is removed. Only fillers are
-  removed, and the last stage fills again.
+* No start cell moves or is removed. Only fillers are removed, and the last
+  stage fills again.
+* Repair may size the driver of a tapped net (section Repair). A size change
+  keeps the cell's name and place, which the ``[frozen]`` placement check
+  allows.
 * No flop, clock gate or clock buffer is added, so the chains and the clock
   tree are those of release 1.2.
-* Only the nets on pins of new cells are routed again. The detailed router can
-  still rework a neighbour's wires where it needs room.
+* Only the nets on pins of new cells are routed again, but the detailed router
+  may still rework the wires of a signal net near a new cell where it needs
+  room. Clock nets are held by the keep-clear rule of section Placement on
+  free sites and checked. The clock-wire comparison fails on any clock net
+  whose wiring differs from release 1.2's final DEF, and its bad case, one
+  clock wire moved by a track, must fail. In the ECO stage run of commit
+  514c2c0 it compared 1,645 clock nets and found none changed.
 
 Placement on free sites
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 On the routed layout the router's legalizer keeps new cells off sites that
-routed wires cross, and in the trial it put them up to 790 um from their
+routed wires cross, and in a trial it put them up to 790 um from their
 targets. The ECO therefore places each new cell itself, on the free run of
 sites nearest to its target, from the gaps between the placed cells of each
 row once the fillers are removed. The targets are:
@@ -1764,28 +1807,47 @@ The tree is one root on the ``scan_mode`` net, one branch for each macro and
 36 leaves of ``sg13g2_buf_4``. The placement check runs at the end of the
 stage.
 
+New cells also keep clear of the clock nets' Metal1 runs, with two sites
+either side. In the first trial of the stage a new cell under the Metal1 run
+of a clock leaf made the router rewire that leaf
+(``clknet_leaf_1_u_preintegrator_u_cov_ram_1__065_``). The runs are read from
+release 1.2's final DEF before the cells stage, and the sites under them count
+as taken, so the router has no reason to touch the tree's wires.
+
 Repair
 ~~~~~~
 
-Repair after the ECO may size the drivers of tapped nets and adds no buffer on
-them. A buffer between a tap and its pins would leave the buffer and its wire
-outside the fold, and a fault-free capture would still match, because the
-buffer doesn't invert. The stages hold no repair step, because the trial
-closed setup, hold and the electrical limits without one (obs_t1). A repair
-added later keeps to this rule, and the tap check fails a buffer on a tapped
-net.
+The stages do no repair. After the global route the route stage estimates
+parasitics, reports the worst setup and hold slack, and writes the slew,
+capacitance and fanout violators to ``electrical_global_route.txt``. In the
+ECO stage run of commit 514c2c0 that file listed none and the slack was
+positive (section Timing), so nothing needed repair.
+
+Where a run needs repair, it may size the drivers of tapped nets but adds no
+buffer on them. A buffer between a tap and its pins would leave the buffer and
+its wire outside the fold, and a fault-free capture would still match, because
+the buffer doesn't invert. The tap check fails on such a buffer.
 
 Antennas
 ~~~~~~~~
 
-The router checks antennas after the detailed route, but in the trial its
-check passed a tap that OpenROAD's check of the routed DEF found. The XOR
+The router checks antennas after the detailed route, but in the trial obs_t1
+its check passed a tap that OpenROAD's check of the routed DEF found. The XOR
 input on the net of ``u_sample_ram_gyro``'s ``A_ADDR[2]`` (``net10874``) saw a
 cumulative Metal3 ratio of 225 against 200. The ECO therefore takes the gate
-pins to repair from OpenROAD's check of the routed DEF. The last stage puts an
-``sg13g2_antennanp`` diode on the nearest free sites beside each such pin,
-connects it to the net, and routes that net again. The check of the final
-DEF must find no violation.
+pins to repair from OpenROAD's check of the routed DEF. Only the last stage
+adds diodes. It puts an ``sg13g2_antennanp`` (``eco_observe_antenna_N``) on the
+nearest free sites beside each such pin, connects it to the net, and routes
+that net again. The check of the final DEF must find no violation. In the ECO
+stage run of commit 514c2c0 the check of the routed DEF found none, so no
+diode was added.
+
+A diode is a load but not a tap. The tap check counts only the fold's own
+cells as taps, so a diode on a tapped net does not disturb it. The clone check
+on the ECO's final netlist counts a diode's input as a load, so a diode on a
+net behind a lane or sequencer register counts against that register's limit
+of 24. The placement check of the last stage runs after the diodes and the
+fill.
 
 Tap check
 ~~~~~~~~~
@@ -1803,8 +1865,9 @@ the table,
   drives one read register flop.
 
 Its bad case moves one tap to the net ahead of the buffer that drives its
-macro pin, and the check must fail on it. The capture test covers the values
-(section Test model of a wrapper in scan mode).
+macro pin, and the check must fail on it. In the ECO stage run of commit
+514c2c0 it passed all 562 nets. The capture test covers the values (section
+Test model of a wrapper in scan mode).
 
 Test model of a wrapper in scan mode
 ------------------------------------
@@ -1821,8 +1884,9 @@ release 1.2. Each SRAM read register bit b then behaves as follows:
 ===========  ==============  ===============================================
 
 Fold bit b is the XOR of the values of the nets that the macro's fold table
-gives for bit b, with every tie net at 1. In a capture cycle these are the
-values that the logic drives from the loaded chains before the capture edge.
+gives for bit b, with every tie net at 1 and the net on ``A_BIST_EN`` at 0,
+where ``scan_mode`` holds it. In a capture cycle these are the values that the
+logic drives from the loaded chains before the capture edge.
 ``read_done`` is an ordinary scan flop of the wrapper, and the gate's latch
 takes it while ``clk`` is low, so the value shifted into it decides whether
 that macro's register captures.
@@ -1836,6 +1900,9 @@ that macro's register captures.
   any pattern that opens the gate and drives the net to the other value. A
   tie net can only be seen at 1, so its stuck-at-0 fault is found by any
   pattern that opens the gate, and its stuck-at-1 fault is not testable.
+  In the same way the net on ``A_BIST_EN`` is 0 throughout the scan test, so
+  its stuck-at-1 fault is found by any pattern that opens the gate, and its
+  stuck-at-0 fault is left to the memory test.
 * The read registers are in ``clk``, so the rule of section Scan capture for
   captures across the clock domains applies unchanged.
 
@@ -1852,6 +1919,7 @@ Cell                                           Role
 ``eco_observe_mode_root``,                     ``scan_mode`` tree
 ``eco_observe_M_mode_branch``,
 ``eco_observe_M_mode_k``
+``eco_observe_antenna_N``                      antenna diode, not a tap
 =============================================  ===============================
 
 The memory test must run with ``scan_mode`` at 0. With ``scan_mode`` at 1 the
@@ -1863,6 +1931,8 @@ chains with random patterns, gives one ``clk`` capture pulse with ``scan_en``
 low and unloads the chains. Every read register whose gate was open must hold
 the fold that the table gives for the values that the simulation shows on its
 macro's pins before the edge, computed from the table and not from the
-netlist. Over the patterns every functional net must be seen at 0 and at 1,
-and every tie net at 1. Its bad cases, a netlist with one tap tied to 0 and
+netlist. A net counts as seen at 0 or at 1 only in a pattern in which its
+macro's read-register gate was open. Over the patterns every functional net
+must be seen at 0 and at 1, every tie net at 1 only and the net on
+``A_BIST_EN`` at 0 only. Its bad cases, a netlist with one tap tied to 0 and
 one with two taps swapped between bits, must fail at that macro and bit.
