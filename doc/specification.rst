@@ -1906,6 +1906,14 @@ that macro's register captures.
 * The read registers are in ``clk``, so the rule of section Scan capture for
   captures across the clock domains applies unchanged.
 
+The fold is also visible at the ports in functional use with ``scan_mode``
+at 1 and ``scan_en`` at 0: a factor RAM's read register then loads the fold
+in the cycle after each stream read, and the stream sends it in place of the
+stored word. The factor writer's write-data register loads only when a word is
+written, so while the writer is idle both factor RAMs' ``A_DIN`` hold the last
+word of the last factor packed, and ``A_WEN`` and ``A_BIST_EN`` are 0. The
+testbench's observation phase relies on both.
+
 In the final netlist, with W the wrapper's instance (for example
 ``u_ingress.u_sample_ram_gyro``) and M its last name, the cells are:
 
