@@ -494,8 +494,9 @@ signoff-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/front
 
 # From a clean checkout: release 1.2 to GDS, the ECO on its database, the sign-off of both configurations side
-# by side, and the project's own checks with their bad cases on the ECO's database, which is the release. The
-# own checks run whatever the verdicts, and the target fails if any failed.
+# by side, and the project's own checks with their bad cases on the ECO's database, which is the release, with
+# release 1.2's own equivalence job. The own checks run whatever the verdicts, and the target fails if any
+# failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
 # The reports that time the layout read the sign-off's parasitics, so they and the hand-off follow its run.
 # RELEASE=1 applies the release bars.
@@ -513,7 +514,7 @@ signoff: clean
 	  wait $$level || status=1; \
 	  wait $$eco || status=1; \
 	  tail -3 $(BUILD)/signoff.log $(ECO)/signoff.log; \
-	  $(MAKE) -k eco-checks RUN=$(RUN) $(if $(HANDOFF_COMMIT),HANDOFF_COMMIT=$(HANDOFF_COMMIT)) || status=1; \
+	  $(MAKE) -k equiv-final eco-checks RUN=$(RUN) $(if $(HANDOFF_COMMIT),HANDOFF_COMMIT=$(HANDOFF_COMMIT)) || status=1; \
 	  exit $$status
 
 signoff-timing: $(RESULTS)/12_final.odb
@@ -720,6 +721,13 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth
 
 eco-synth: $(ECO_NETLIST)
 
+# Release 1.2's synthesized netlist with the ECO's cones, which the sign-off compares the layout with.
+ECO_PATCHED_NETLIST := $(ECO)/synth_patched/$(TOP).v
+
+$(ECO_PATCHED_NETLIST): $(NETLIST) eco/observe/fold.tsv eco/observe/synth_patch.py
+	@mkdir -p $(@D)
+	python3 eco/observe/synth_patch.py $(NETLIST) eco/observe/fold.tsv $@
+
 # ECO stages: $(1) stage, $(2) script, $(3) inputs
 ECO_ENV = FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
           ECO_TABLE=eco/observe/fold.tsv ECO_ANTENNA_REPORT=$(ECO_REPORTS)/antenna_route.rpt \
@@ -808,7 +816,7 @@ tap-check-bad: $(ECO_RESULTS)/3_final.odb eco/observe/tap_check.tcl tests/eco/ta
 	  echo "the tap check passed a tap ahead of a buffer"; exit 1; fi
 	@grep FAIL $(BUILD)/bad/tap_check.txt
 
-eco: $(ECO_RESULTS)/3_final.gds $(ECO_NETLIST) $(ECO_REPORTS)/antenna_final.rpt $(ECO_REPORTS)/clock_wires.txt \
+eco: $(ECO_RESULTS)/3_final.gds $(ECO_NETLIST) $(ECO_PATCHED_NETLIST) $(ECO_REPORTS)/antenna_final.rpt $(ECO_REPORTS)/clock_wires.txt \
      $(ECO_REPORTS)/tap_check.txt
 
 eco-signoff-front: eco-source
@@ -867,8 +875,9 @@ eco-view: eco
 # The sign-off of the ECO (its parasitics and power at least) must have run into $(ECO_VIEW)/signoff.
 eco-checks: eco-view
 	status=0; \
-	  $(MAKE) -k $(ECO_OWN_CHECKS) BUILD=$(ECO_VIEW) CONFIG=$(ECO_CONFIG) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
-	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_ECO_NAME)" $(foreach file,$(ECO_VIEW_FINAL) $(ECO_VIEW_STAGES) $(ECO_NETLIST),-o $(file)) \
+	  $(MAKE) -k $(ECO_OWN_CHECKS) BUILD=$(ECO_VIEW) CONFIG=$(ECO_CONFIG) NETLIST=$(ECO_PATCHED_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
+	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_ECO_NAME)" \
+	    $(foreach file,$(ECO_VIEW_FINAL) $(ECO_VIEW_STAGES) $(ECO_PATCHED_NETLIST),-o $(file)) \
 	    || status=1; \
 	  $(MAKE) -k eco-equiv eco-equiv-bad capture-test capture-test-bad tap-check tap-check-bad xprop-netlist xprop-netlist-bad \
 	    clock-wires clock-wires-bad \

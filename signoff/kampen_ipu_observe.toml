@@ -6,8 +6,12 @@ design = "eco/observe/design.json"
 eco = "build/eco/observe"
 flow = "build/flow"
 
+# The synthesized netlist is release 1.2's with the ECO's cones added on the macro pins' nets, as the layout
+# stage adds them. The patched RTL synthesized afresh restructures units that the patch does not touch (the
+# delta-state multiplier), and the equivalence of the layout with it stayed undecided for 330 registers; the
+# project's own equivalence job proves that netlist equal to the patched RTL and to the final one.
 [files]
-synth = "$eco/synth/kampen_ipu.v"
+synth = "$eco/synth_patched/kampen_ipu.v"
 def = "$eco/results/3_final.def"
 gds = "$eco/results/3_final.gds"
 
