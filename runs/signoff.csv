@@ -17,3 +17,21 @@ kampen_ipu,setup_slack_ns,0.527976
 kampen_ipu,synth_cells,64081
 kampen_ipu,timed_endpoints,70195
 kampen_ipu,wire_length_um,5.14052e+06
+kampen_ipu_observe,bench_lanes,3
+kampen_ipu_observe,bench_memory_test_cycles,5895
+kampen_ipu_observe,bench_sample_cycles,397
+kampen_ipu_observe,bench_window_cycles,101940
+kampen_ipu_observe,cell_area_um2,1.2318e+06
+kampen_ipu_observe,core_area_um2,2.74299e+06
+kampen_ipu_observe,die_area_um2,2.81744e+06
+kampen_ipu_observe,excepted_endpoints,4238
+kampen_ipu_observe,exceptions,14
+kampen_ipu_observe,hold_slack_ns,0.078627
+kampen_ipu_observe,lane_cycles_per_sample,1191
+kampen_ipu_observe,max_delays_ns,7.3
+kampen_ipu_observe,period_ns,7.3
+kampen_ipu_observe,power_mw,42.1304
+kampen_ipu_observe,setup_slack_ns,0.479431
+kampen_ipu_observe,synth_cells,64531
+kampen_ipu_observe,timed_endpoints,70195
+kampen_ipu_observe,wire_length_um,5.22362e+06
