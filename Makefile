@@ -647,10 +647,10 @@ $(REPORTS)/scan_chains_final.txt: $(RESULTS)/12_final.odb scripts/scan_chains.py
 	@tail -1 $@
 
 scan-flush-final: $(REPORTS)/scan_chains_final.txt
-	$(MAKE) scan-flush SCAN_NETLIST=$(RESULTS)/12_final.v SCAN_CHAINS=$(REPORTS)/scan_chains_final.txt SCAN_DIR=$(VERIF)/scan_final
+	$(MAKE) $(ASSUME_OLD) scan-flush SCAN_NETLIST=$(RESULTS)/12_final.v SCAN_CHAINS=$(REPORTS)/scan_chains_final.txt SCAN_DIR=$(VERIF)/scan_final
 
 scan-flush-final-bad: $(REPORTS)/scan_chains_final.txt
-	$(MAKE) scan-flush-bad SCAN_NETLIST=$(RESULTS)/12_final.v SCAN_CHAINS=$(REPORTS)/scan_chains_final.txt SCAN_DIR=$(VERIF)/scan_final
+	$(MAKE) $(ASSUME_OLD) scan-flush-bad SCAN_NETLIST=$(RESULTS)/12_final.v SCAN_CHAINS=$(REPORTS)/scan_chains_final.txt SCAN_DIR=$(VERIF)/scan_final
 
 # The bad case ties the scan input of the last flop of chain 3 low, which cuts the chain before it.
 scan-chains-bad: $(REPORTS)/scan_chains_final.txt
@@ -863,10 +863,12 @@ ECO_OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad 
                   exception-report-bad worst-paths worst-paths-bad handoff check-views check-views-bad picture picture-bad \
                   clones-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop
 HANDOFF_ECO_NAME := observation of the SRAM inputs, signoff/$(TOP)_observe.toml
+# The sub-make, and the ones that it starts, take the layout as built and never remake it.
+ECO_ASSUME_OLD := $(foreach file,$(ECO_VIEW_FINAL) $(ECO_VIEW_STAGES) $(ECO_PATCHED_NETLIST),-o $(file))
 
 eco-view: eco
 	rm -rf $(ECO_VIEW)/results $(ECO_VIEW)/views
-	mkdir -p $(ECO_VIEW)/results
+	mkdir -p $(ECO_VIEW)/results $(ECO_VIEW)/reports $(ECO_VIEW)/logs $(ECO_VIEW)/bad
 	for file in $(RESULTS)/*; do ln -s $(abspath $$file) $(ECO_VIEW)/results/; done
 	rm -f $(ECO_VIEW)/results/12_final*
 	for suffix in .odb .def .v _power.v .gds; do ln -s $(abspath $(ECO_RESULTS)/3_final$$suffix) $(ECO_VIEW)/results/12_final$$suffix; done
@@ -876,8 +878,7 @@ eco-view: eco
 eco-checks: eco-view
 	status=0; \
 	  $(MAKE) -k $(ECO_OWN_CHECKS) BUILD=$(ECO_VIEW) CONFIG=$(ECO_CONFIG) NETLIST=$(ECO_PATCHED_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
-	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_ECO_NAME)" \
-	    $(foreach file,$(ECO_VIEW_FINAL) $(ECO_VIEW_STAGES) $(ECO_PATCHED_NETLIST),-o $(file)) \
+	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_ECO_NAME)" ASSUME_OLD="$(ECO_ASSUME_OLD)" $(ECO_ASSUME_OLD) \
 	    || status=1; \
 	  $(MAKE) -k eco-equiv eco-equiv-bad capture-test capture-test-bad tap-check tap-check-bad xprop-netlist xprop-netlist-bad \
 	    clock-wires clock-wires-bad \
