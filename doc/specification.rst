@@ -1646,25 +1646,23 @@ The route stage reports the worst slack on the global routes in ``func``
 setup and +0.09 ns for hold at that estimate. The ECO's sign-off gives the
 routed figures of every mode and corner.
 
-An earlier trial, the partial sign-off run obs_t1, checked a layout without
-the taps on ``A_BIST_EN``, before that layout's antenna diode was added. Its figures
-belong to that trial's database and not to the current one:
+The release layout gave these figures in release run S12:
 
-==================================  ==========  ==============
-Worst slack (ns)                    S11         obs_t1 (trial)
-==================================  ==========  ==============
-setup, func, slow corner            +0.528      +0.480
+==================================  ==========  ==========
+Worst slack (ns)                    S11         S12
+==================================  ==========  ==========
+setup, func, slow corner            +0.528      +0.479
 hold, every mode, fast corner       +0.067      +0.079
-SRAM write, ``u_cov_ram_0``         +0.593      +0.608
+SRAM read, slow corner              +1.874      +1.697
+SRAM write, ``u_cov_ram_0``         +0.593      +0.617
 ``A_DIN[45]``, slow corner
 setup, capture, slow corner         +1.403      +1.403
-==================================  ==========  ==============
+==================================  ==========  ==========
 
 In both runs the worst setup path in ``func`` runs from the memory test's
 self-check bit into a collar's comparator, and the worst in ``capture`` is a
-crossing bound between the clocks. In the trial the slack check passed all 51
-items and the electrical check passed. The release run's figures are given in
-its run record.
+crossing bound between the clocks. The multiplexer costs the read path
+0.18 ns.
 
 Fold table
 ~~~~~~~~~~

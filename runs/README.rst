@@ -345,3 +345,39 @@ compared with it.
      - 0
      - 0
      - 1,221,971
+   * - obs_t1 (`14_release.rst`)
+     - 80a4afc, work tree, trial
+     - GDS, partial sign-off: slack 51 of 51; antenna and frozen failed
+     - +0.480
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - 1,231,700
+   * - obs_t2 (`14_release.rst`)
+     - 514c2c0, work tree, trial
+     - GDS, sign-off without the bench: 22 passed, rtl failed
+     - +0.480
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,700
+   * - G6 (`14_release.rst`)
+     - 6cdd0c3, clean clone, record run
+     - GDS, full sign-off of both configurations with ``--record``: rtl failed on both, equiv undecided on the ECO
+     - +0.479
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,798
+   * - S12 (`14_release.rst`)
+     - 4234b5b, clean checkout, release bars
+     - GDS, full sign-off of both configurations: SIGNOFF PASS, 31 passed each; own checks passed
+     - +0.479
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,798
