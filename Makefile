@@ -35,7 +35,7 @@ export TOP
         clock-report clock-report-bad scan-enable-report scan-enable-report-bad utilization utilization-bad reports reports-bad handoff tools-present clean FORCE
 .DELETE_ON_ERROR:
 
-all: flow checks report check-floorplan
+all: flow checks report check-floorplan eco-fast
 
 # CONTENT STAMPS
 # A stamp holds the hash of a step's inputs and is rewritten only when that hash changes, so make redoes a
@@ -324,16 +324,19 @@ reports-bad: stage-slack-bad clone-check-bad clock-report-bad utilization-bad
 # register paths up to 0.05 ns away from the sign-off's on the same SPEF. SIGNOFF_SPEF names the parasitics
 # folder of a sign-off run on this layout.
 TIMING_MODES := func shift capture
+# GRADE names a speed grade other than the base one, whose SDC files carry its frequency (func_150.sdc).
+GRADE ?=
+GRADE_SDC := $(if $(GRADE),_$(GRADE))
 WORST_PARTS := setup hold shift capture capture_hold
 SIGNOFF_SPEF ?= $(BUILD)/signoff/parasitics
 SIGNOFF_TIMER := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: exception-report exception-report-bad worst-paths worst-paths-bad
 
-$(REPORTS)/exceptions.txt: $(RESULTS)/12_final.odb scripts/exception_report.tcl $(addprefix constraints/,$(addsuffix .sdc,$(TIMING_MODES))) \
-                           constraints/kampen_ipu.sdc constraints/crossings.sdc
+$(REPORTS)/exceptions.txt: $(RESULTS)/12_final.odb scripts/exception_report.tcl $(addprefix constraints/,$(addsuffix $(GRADE_SDC).sdc,$(TIMING_MODES))) \
+                           constraints/kampen_ipu.sdc constraints/crossings$(GRADE_SDC).sdc
 	for mode in $(TIMING_MODES); do \
-	  env REPORT_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc REPORT_FILE=$(REPORTS)/exceptions_$$mode.txt \
+	  env REPORT_MODE=$$mode FLOW_SDC=constraints/$$mode$(GRADE_SDC).sdc REPORT_FILE=$(REPORTS)/exceptions_$$mode.txt \
 	    $(call run_pnr,scripts/exception_report.tcl,$(LOGS)/exceptions_$$mode.log) || { tail -5 $(LOGS)/exceptions_$$mode.log; exit 1; }; \
 	done
 	cat $(foreach mode,$(TIMING_MODES),$(REPORTS)/exceptions_$(mode).txt) > $@
@@ -346,8 +349,8 @@ exception-report-bad: $(RESULTS)/12_final.odb scripts/exception_report.tcl
 	@mkdir -p $(BUILD)/bad/constraints
 	cp constraints/*.sdc $(BUILD)/bad/constraints/
 	echo 'foreach clock {clk reg_clk} { set_false_path -hold -from [get_ports reg_req] -to [get_clocks $$clock] }' \
-	  >> $(BUILD)/bad/constraints/crossings.sdc
-	if env REPORT_MODE=func FLOW_SDC=$(BUILD)/bad/constraints/func.sdc REPORT_FILE=$(BUILD)/bad/exceptions_func.txt \
+	  >> $(BUILD)/bad/constraints/crossings$(GRADE_SDC).sdc
+	if env REPORT_MODE=func FLOW_SDC=$(BUILD)/bad/constraints/func$(GRADE_SDC).sdc REPORT_FILE=$(BUILD)/bad/exceptions_func.txt \
 	  $(call run_pnr,scripts/exception_report.tcl,$(LOGS)/exceptions_bad.log); then \
 	  echo "the exception report passed an exception that it cannot read"; exit 1; fi
 	grep "cannot read the set_false_path" $(LOGS)/exceptions_bad.log
@@ -358,7 +361,7 @@ exception-report-bad: $(RESULTS)/12_final.odb scripts/exception_report.tcl
 
 $(REPORTS)/worst_paths.txt: $(RESULTS)/12_final.odb $(REPORTS)/routed_endpoints.txt scripts/worst_paths.tcl $(SRAM_LIBS)
 	for part in $(WORST_PARTS); do \
-	  env REPORT_PART=$$part REPORT_SPEF_DIR=$(SIGNOFF_SPEF) REPORT_ENDPOINTS=$(REPORTS)/routed_endpoints.txt \
+	  env REPORT_PART=$$part REPORT_GRADE=$(GRADE) REPORT_SPEF_DIR=$(SIGNOFF_SPEF) REPORT_ENDPOINTS=$(REPORTS)/routed_endpoints.txt \
 	    REPORT_FILE=$(REPORTS)/worst_paths_$$part.txt \
 	    $(SIGNOFF_TIMER) scripts/worst_paths.tcl > $(LOGS)/worst_paths_$$part.log 2>&1 || { tail -5 $(LOGS)/worst_paths_$$part.log; exit 1; }; \
 	done
@@ -370,13 +373,13 @@ worst-paths: $(REPORTS)/worst_paths.txt
 # The bad cases name a folder without parasitics and a SPEF with its first 100 nets taken out.
 worst-paths-bad: $(RESULTS)/12_final.odb scripts/worst_paths.tcl $(SRAM_LIBS)
 	@mkdir -p $(BUILD)/bad/parasitics
-	if env REPORT_PART=hold REPORT_SPEF_DIR=$(BUILD)/bad/no_parasitics REPORT_FILE=$(BUILD)/bad/worst_paths.txt \
+	if env REPORT_PART=hold REPORT_GRADE=$(GRADE) REPORT_SPEF_DIR=$(BUILD)/bad/no_parasitics REPORT_FILE=$(BUILD)/bad/worst_paths.txt \
 	  $(SIGNOFF_TIMER) scripts/worst_paths.tcl > $(LOGS)/worst_paths_missing.log 2>&1; then \
 	  echo "the worst-path report passed without parasitics"; exit 1; fi
 	grep "no parasitics" $(LOGS)/worst_paths_missing.log
 	awk '/^\*D_NET/ { net++ } net >= 1 && net <= 100 { next } { print }' $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  > $(BUILD)/bad/parasitics/fast_1p32V_m40C.spef
-	if env REPORT_PART=hold REPORT_SPEF_DIR=$(BUILD)/bad/parasitics REPORT_FILE=$(BUILD)/bad/worst_paths.txt \
+	if env REPORT_PART=hold REPORT_GRADE=$(GRADE) REPORT_SPEF_DIR=$(BUILD)/bad/parasitics REPORT_FILE=$(BUILD)/bad/worst_paths.txt \
 	  $(SIGNOFF_TIMER) scripts/worst_paths.tcl > $(LOGS)/worst_paths_bad.log 2>&1; then \
 	  echo "the worst-path report passed a SPEF with nets missing"; exit 1; fi
 	grep "have no parasitics" $(LOGS)/worst_paths_bad.log
@@ -392,10 +395,15 @@ VIEW_SDC := $(BUILD)/views/handoff/func.sdc
 RUN ?= unnamed
 
 # The modes and their SDC files are those of the sign-off configuration, so a mode joins the hand-off when
-# the sign-off times it.
+# the sign-off times it. With HANDOFF_GRADES, each grade's configuration gives its modes, named mode_grade.
 HANDOFF_CONFIG ?= $(CONFIG)
+HANDOFF_GRADES ?=
 HANDOFF_MODE_SDC := $(shell python3 -c 'import sys, tomllib; \
-  print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' $(HANDOFF_CONFIG))
+  grades = sys.argv[2].split(); \
+  configs = [(sys.argv[1], "")] if not grades else [("signoff/" + sys.argv[3] + "_" + grade + ".toml", "_" + grade) for grade in grades]; \
+  print(" ".join(mode["name"] + suffix + "=" + ",".join(mode["sdc"]) \
+                 for config, suffix in configs for mode in tomllib.load(open(config, "rb"))["mode"]))' \
+  $(HANDOFF_CONFIG) "$(HANDOFF_GRADES)" $(TOP))
 HANDOFF_MODES := $(foreach entry,$(HANDOFF_MODE_SDC),$(firstword $(subst =, ,$(entry))))
 
 .PHONY: check-views check-views-bad
@@ -426,7 +434,7 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_slow.lib ;
 # mode SDC: $(1) mode, $(2) its SDC files, comma-separated
 define handoff_mode
 $(HANDOFF)/$(TOP)_$(1).sdc: $(HANDOFF)/$(TOP)_slow.spef $(RESULTS)/12_final.odb $(subst $(comma), ,$(2)) \
-                            constraints/kampen_ipu.sdc constraints/crossings.sdc flow/handoff.tcl $(SRAM_LIBS)
+                            constraints/kampen_ipu.sdc $(wildcard constraints/crossings*.sdc) flow/handoff.tcl $(SRAM_LIBS)
 	env HANDOFF_CORNER=slow HANDOFF_MODE=$(1) HANDOFF=$(HANDOFF) FLOW_SDC="$(subst $(comma), ,$(2))" \
 	  $$(call run_pnr,flow/handoff.tcl,$(LOGS)/handoff_$(1).log) || { tail -5 $(LOGS)/handoff_$(1).log; exit 1; }
 	tools/log_check.sh layout $(LOGS)/handoff_$(1).log
@@ -471,7 +479,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _power.v) \
 handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@test -n "$(HANDOFF_MODES)" || { echo "no [[mode]] entries read from $(HANDOFF_CONFIG)"; exit 1; }
 	python3 scripts/handoff_manifest.py $(HANDOFF) "$(RUN)" $(if $(HANDOFF_COMMIT),--commit $(HANDOFF_COMMIT)) \
-	  $(if $(HANDOFF_ECO),--eco "$(HANDOFF_ECO)") $(HANDOFF_FILES)
+	  $(if $(HANDOFF_ECO),--eco "$(HANDOFF_ECO)") $(if $(HANDOFF_GRADES),--grades "$(HANDOFF_GRADE_NAMES)") $(HANDOFF_FILES)
 
 check-views: $(HANDOFF_FILES) scripts/check_views.py
 	python3 scripts/check_views.py $(HANDOFF) $(REPORTS)/view_check.txt > /dev/null || { grep -v ^PASS $(REPORTS)/view_check.txt; exit 1; }
@@ -493,10 +501,10 @@ early: $(RESULTS)/7_place.odb
 signoff-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/front
 
-# From a clean checkout: release 1.2 to GDS, the ECO on its database, the sign-off of both configurations side
-# by side, and the project's own checks with their bad cases on the ECO's database, which is the release, with
-# release 1.2's own equivalence job. The own checks run whatever the verdicts, and the target fails if any
-# failed.
+# From a clean checkout: releases 1.2 and 1.3 rebuilt and compared with their released DEFs, the 150 MHz ECO
+# on release 1.3's database, the sign-off of both grades side by side, and the project's own checks with
+# their bad cases on the ECO's database, which is the release. The own checks run whatever the verdicts, and
+# the target fails if any failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
 # The reports that time the layout read the sign-off's parasitics, so they and the hand-off follow its run.
 # RELEASE=1 applies the release bars.
@@ -505,22 +513,23 @@ OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad powe
               scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
 
 signoff: clean
-	$(MAKE) layout gds picture eco eco-view
+	$(MAKE) layout gds eco eco-fast fast-view
 	status=0; \
-	  signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --out $(BUILD)/signoff $(if $(RECORD),--record) \
-	    $(if $(RELEASE),--release) > $(BUILD)/signoff.log 2>&1 & level=$$!; \
-	  signoff run $(ECO_CONFIG) -j $(THREADS) -D flow=$(BUILD) -D eco=$(ECO) --out $(ECO_VIEW)/signoff $(if $(RECORD),--record) \
-	    $(if $(RELEASE),--release) > $(ECO)/signoff.log 2>&1 & eco=$$!; \
-	  wait $$level || status=1; \
-	  wait $$eco || status=1; \
-	  tail -3 $(BUILD)/signoff.log $(ECO)/signoff.log; \
-	  $(MAKE) -k equiv-final eco-checks RUN=$(RUN) $(if $(HANDOFF_COMMIT),HANDOFF_COMMIT=$(HANDOFF_COMMIT)) || status=1; \
+	  signoff run $(BASE_CONFIG) -j $(THREADS) $(FAST_VARS) --out $(FAST_VIEW)/signoff $(if $(RECORD),--record) \
+	    $(if $(RELEASE),--release) > $(FAST)/signoff_137.log 2>&1 & base=$$!; \
+	  signoff run $(FAST_CONFIG) -j $(THREADS) $(FAST_VARS) --out $(FAST_VIEW_150)/signoff $(if $(RECORD),--record) \
+	    $(if $(RELEASE),--release) > $(FAST)/signoff_150.log 2>&1 & fast=$$!; \
+	  wait $$base || status=1; \
+	  wait $$fast || status=1; \
+	  tail -3 $(FAST)/signoff_137.log $(FAST)/signoff_150.log; \
+	  $(MAKE) -k fast-checks RUN=$(RUN) $(if $(HANDOFF_COMMIT),HANDOFF_COMMIT=$(HANDOFF_COMMIT)) || status=1; \
 	  exit $$status
 
 signoff-timing: $(RESULTS)/12_final.odb
 	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --only slack,electrical --out $(BUILD)/signoff-timing
 
-ci: tools-present signoff-front eco-signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad equiv early
+ci: tools-present signoff-front eco-signoff-front fast-signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad \
+    equiv early
 
 tools-present:
 	@for tool in $(TEAM_TOOLS) signoff openroad klayout; do \
@@ -553,7 +562,7 @@ picture-bad: $(RESULTS)/12_final.odb scripts/layout_picture.py
 	grep "not in the LEFs" $(BUILD)/bad/layout_picture.log
 
 clean:
-	rm -rf $(ECO)
+	rm -rf $(ECO) build/eco/fast
 	rm -rf $(BUILD)/synth $(BUILD)/views $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/bad $(BUILD)/equiv \
 	  $(BUILD)/equiv_final $(BUILD)/equiv_bad $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/signoff-timing
 
@@ -883,4 +892,232 @@ eco-checks: eco-view
 	  $(MAKE) -k eco-equiv eco-equiv-bad capture-test capture-test-bad tap-check tap-check-bad xprop-netlist xprop-netlist-bad \
 	    clock-wires clock-wires-bad \
 	    || status=1; \
+	  exit $$status
+
+# RELEASE 1.4: THE 150 MHZ GRADE
+# A timing ECO on release 1.3's final database, signed off at 150 and 137 MHz. The rebuilt databases of
+# releases 1.2 and 1.3 must be the released ones, since the ECO and its [frozen] checks start from them.
+RELEASE_12_DEF_SHA := bb496ddc472b2f04ce1546bb01467abe58d42790c9d609ac5199d4dc58a9ba27
+RELEASE_13_DEF_SHA := 74d8c9ef30f5f6eead9d09700cf3d53d95430dda7cee586b9a42ae94094dbf79
+FAST := build/eco/fast
+FAST_SRC := $(FAST)/src
+FAST_RESULTS := $(FAST)/results
+FAST_REPORTS := $(FAST)/reports
+FAST_LOGS := $(FAST)/logs
+FAST_START := $(FAST)/start
+FAST_PATCHES := $(ECO_PATCHES) eco/fast/rtl.patch
+FAST_RTL_FILES := $(addprefix $(FAST_SRC)/,$(LEVEL_RTL_FILES)) $(FAST_SRC)/rtl/sram_fold.sv
+FAST_CONFIG := signoff/$(TOP)_150.toml
+BASE_CONFIG := signoff/$(TOP)_137.toml
+FAST_SDC := constraints/func_150.sdc
+FAST_SDCS := $(wildcard constraints/*_150.sdc)
+FAST_VARS := -D flow=$(BUILD) -D observe=$(ECO) -D fast=$(FAST)
+
+.PHONY: released eco-fast fast-source fast-signoff-front fast-timing fast-view fast-checks fast-equiv fast-equiv-bad \
+        fast-tap-check fast-tap-check-bad fast-clock-wires fast-clock-wires-bad
+
+$(FAST)/released.txt: $(RESULTS)/12_final.odb $(ECO_RESULTS)/3_final.odb
+	@mkdir -p $(@D)
+	printf '%s  %s\n' $(RELEASE_12_DEF_SHA) $(RESULTS)/12_final.def $(RELEASE_13_DEF_SHA) $(ECO_RESULTS)/3_final.def > $@.sha256
+	sha256sum -c $@.sha256 > $@ || { cat $@; echo "a rebuilt final DEF differs from its release"; exit 1; }
+	@cat $@
+
+released: $(FAST)/released.txt
+
+# The assertions' patch goes on after release 1.3's, and every patch must apply with no offset and no fuzz.
+$(STAMPS)/fast_source: FORCE
+	$(call stamp,fast_source,$(LEVEL_RTL_FILES) tb/kampen_ipu_tb.sv $(FAST_PATCHES) eco/observe/sram_fold.sv eco/observe/fold.tsv \
+	  eco/observe/bench_fold.py,true)
+
+$(FAST_SRC)/rtl/sram_fold.sv: $(STAMPS)/fast_source
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r rtl tb $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do \
+	  patch -d $(FAST_SRC) -p1 -F 0 --no-backup-if-mismatch --batch < $$patch > $(FAST_SRC)/patch.log 2>&1 \
+	    && ! grep -q -E "offset|fuzz|FAILED|rej" $(FAST_SRC)/patch.log || { cat $(FAST_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
+	done
+	python3 eco/observe/bench_fold.py eco/observe/fold.tsv --check $(FAST_SRC)/tb/kampen_ipu_tb.sv
+	cp eco/observe/sram_fold.sv $@
+
+fast-source: $(FAST_SRC)/rtl/sram_fold.sv
+
+# PARASITICS OF THE START
+# The sign-off's extraction of release 1.3's layout, which the ECO times its paths on.
+FAST_START_SPEF := $(FAST_START)/parasitics/slow_1p08V_125C.spef
+
+$(FAST_START_SPEF): $(FAST)/released.txt
+	@mkdir -p $(FAST_LOGS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) -D flow=$(BUILD) -D eco=$(ECO) --only parasitics --out $(FAST_START) \
+	  > $(FAST_LOGS)/start_parasitics.log 2>&1 || { tail -5 $(FAST_LOGS)/start_parasitics.log; exit 1; }
+	test -s $@
+
+# GRADE TIMING
+# Every mode at every corner on the sign-off's parasitics of a layout, one corner a session: $(1) DEF,
+# $(2) parasitics folder, $(3) SDC suffix, $(4) report folder.
+TIMING_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+define grade_timing
+mkdir -p $(4) && for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+  echo "env TIMING_DEF=$(1) TIMING_SDC=constraints/$${mode}$(3).sdc TIMING_CORNER=$${corner%%_*} TIMING_SPEF=$(2)/$$corner.spef \
+    TIMING_MARGIN=0.3 TIMING_REPORT=$(4)/$${mode}_$${corner%%_*}.txt \
+    openroad -no_init -no_splash -threads 1 -exit eco/fast/timing.tcl > $(4)/$${mode}_$${corner%%_*}.log 2>&1 \
+    || { tail -3 $(4)/$${mode}_$${corner%%_*}.log; exit 1; }"; done; done | xargs -P $(THREADS) -I{} sh -c '{}' && \
+  for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+    grep -E "^#|^(setup|hold) worst" $(4)/$${mode}_$${corner%%_*}.txt; done; done > $(4)/summary.txt
+endef
+
+$(FAST_REPORTS)/start_timing/summary.txt: $(FAST_START_SPEF) eco/fast/timing.tcl $(FAST_SDCS) $(SRAM_LIBS)
+	$(call grade_timing,$(ECO_RESULTS)/3_final.def,$(FAST_START)/parasitics,_150,$(@D))
+	@grep worst $@
+
+# ECO STAGES
+FAST_ENV = FLOW_RESULTS=$(FAST_RESULTS) FLOW_REPORTS=$(FAST_REPORTS) FLOW_SDC=$(FAST_SDC) ECO_RESULTS=$(FAST_RESULTS) \
+           ECO_REPORTS=$(FAST_REPORTS) ECO_START_DB=$(FAST_RESULTS)/0_start.odb ECO_SPEF=$(FAST_START_SPEF) ECO_SDC=$(FAST_SDC) \
+           ECO_ANTENNA_REPORT=$(FAST_REPORTS)/antenna_route.rpt ECO_CLOCK_SPANS=$(FAST)/clock_spans.txt
+
+define fast_stage
+$(STAMPS)/fast_$(1): $(3) FORCE
+	$$(call stamp,fast_$(1),$(FLOW_COMMON) $(FAST_SDCS) eco/fast/settings.tcl eco/observe/sites.tcl eco/fast/$(2).tcl $(3),$(PNR_VERSION))
+
+$(FAST_RESULTS)/$(1).odb: $(STAMPS)/fast_$(1)
+	@mkdir -p $(FAST_RESULTS) $(FAST_REPORTS) $(FAST_LOGS)
+	@echo "ECO $(1)"
+	env $(FAST_ENV) $$(call run_pnr,eco/fast/$(2).tcl,$(FAST_LOGS)/$(1).log) || { tail -20 $(FAST_LOGS)/$(1).log; exit 1; }
+	tools/log_check.sh layout $(FAST_LOGS)/$(1).log
+endef
+
+$(FAST_RESULTS)/0_start.odb: $(ECO_RESULTS)/3_final.odb $(FAST)/released.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FAST)/clock_spans.txt: $(ECO_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	python3 eco/observe/clock_wires.py spans $(ECO_RESULTS)/3_final.def $@
+
+$(eval $(call fast_stage,1_size,size,$(FAST_RESULTS)/0_start.odb $(FAST_START_SPEF) $(FAST)/clock_spans.txt))
+$(eval $(call fast_stage,2_route,route,$(FAST_RESULTS)/1_size.odb))
+$(eval $(call fast_stage,3_final,final,$(FAST_RESULTS)/2_route.odb $(FAST_REPORTS)/antenna_route.rpt $(FAST)/clock_spans.txt))
+
+$(FAST_REPORTS)/antenna_route.rpt: $(FAST_RESULTS)/2_route.odb eco/observe/antenna_check.tcl
+	$(call ECO_ANTENNA_CHECK,$(FAST_RESULTS)/2_route.def,$@,$(FAST_LOGS)/antenna_route.log) || { tail -5 $(FAST_LOGS)/antenna_route.log; exit 1; }
+	@tail -1 $(FAST_LOGS)/antenna_route.log
+
+$(FAST_REPORTS)/antenna_final.rpt: $(FAST_RESULTS)/3_final.odb eco/observe/antenna_check.tcl
+	$(call ECO_ANTENNA_CHECK,$(FAST_RESULTS)/3_final.def,$@,$(FAST_LOGS)/antenna_final.log) || { tail -5 $(FAST_LOGS)/antenna_final.log; exit 1; }
+	grep -q "^antenna violations: 0$$" $(FAST_LOGS)/antenna_final.log || { tail -1 $(FAST_LOGS)/antenna_final.log; exit 1; }
+
+$(FAST_RESULTS)/3_final.v $(FAST_RESULTS)/3_final.def $(FAST_RESULTS)/3_final_power.v: $(FAST_RESULTS)/3_final.odb ;
+
+$(FAST_RESULTS)/3_final.gds: $(FAST_RESULTS)/3_final.odb flow/gds.py
+	klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map -rd "lefs=$(LAYOUT_LEFS)" \
+	  -rd def_file=$(FAST_RESULTS)/3_final.def -rd "gds_files=$(KIT_GDS)" -rd gds_out=$@ -r flow/gds.py > $(FAST_LOGS)/gds.log 2>&1 \
+	  || { tail -5 $(FAST_LOGS)/gds.log; exit 1; }
+	@tail -1 $(FAST_LOGS)/gds.log
+
+# CLOCK WIRES AND TAPS
+# Every clock net's wiring must be release 1.3's, and every tap must still sit on its macro pins' net.
+$(FAST_REPORTS)/clock_wires.txt: $(FAST_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	python3 eco/observe/clock_wires.py compare $(ECO_RESULTS)/3_final.def $(FAST_RESULTS)/3_final.def $@ || { grep FAIL $@; exit 1; }
+	@tail -2 $@
+
+fast-clock-wires: $(FAST_REPORTS)/clock_wires.txt
+
+# The bad case moves the first wire of the first clock leaf net by one track.
+fast-clock-wires-bad: $(FAST_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	@mkdir -p $(FAST)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); net = text.index("- clknet_leaf_"); \
+	  match = re.compile(r"ROUTED (\w+) \( (\d+)").search(text, net); \
+	  text = text[:match.start(2)] + str(int(match.group(2)) + 480) + text[match.end(2):]; open(sys.argv[2], "w").write(text)' \
+	  $(FAST_RESULTS)/3_final.def $(FAST)/bad/3_final.def
+	! cmp -s $(FAST_RESULTS)/3_final.def $(FAST)/bad/3_final.def
+	if python3 eco/observe/clock_wires.py compare $(ECO_RESULTS)/3_final.def $(FAST)/bad/3_final.def $(FAST)/bad/clock_wires.txt; then \
+	  echo "the clock wire comparison passed a moved clock wire"; exit 1; fi
+	@grep FAIL $(FAST)/bad/clock_wires.txt
+
+$(FAST_REPORTS)/tap_check.txt: $(FAST_RESULTS)/3_final.odb eco/observe/tap_check.tcl eco/observe/fold.tsv
+	$(call ECO_TAP_CHECK,$<,$@,$(FAST_LOGS)/tap_check.log) || { cat $@; exit 1; }
+	@tail -2 $@
+
+fast-tap-check: $(FAST_REPORTS)/tap_check.txt
+
+fast-tap-check-bad: $(FAST_RESULTS)/3_final.odb eco/observe/tap_check.tcl tests/eco/tap_moved.tcl
+	@mkdir -p $(FAST)/bad
+	env ECO_CHECK_DB=$< ECO_BAD_DB=$(FAST)/bad/tap_moved.odb $(call run_pnr,tests/eco/tap_moved.tcl,$(FAST_LOGS)/tap_moved.log) \
+	  || { tail -5 $(FAST_LOGS)/tap_moved.log; exit 1; }
+	if $(call ECO_TAP_CHECK,$(FAST)/bad/tap_moved.odb,$(FAST)/bad/tap_check.txt,$(FAST_LOGS)/tap_check_bad.log); then \
+	  echo "the tap check passed a tap ahead of a buffer"; exit 1; fi
+	@grep FAIL $(FAST)/bad/tap_check.txt
+
+eco-fast: $(FAST_RESULTS)/3_final.gds $(FAST_REPORTS)/start_timing/summary.txt $(FAST_REPORTS)/antenna_final.rpt \
+          $(FAST_REPORTS)/clock_wires.txt $(FAST_REPORTS)/tap_check.txt fast-source
+
+fast-signoff-front: fast-source
+	signoff run $(FAST_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/fast_front
+	signoff run $(BASE_CONFIG) -j $(THREADS) --only lock,design --out build/signoff/base_front
+
+# EQUIVALENCE
+# The assertions leave the netlist of release 1.3's patched RTL unchanged, so that netlist is proved equal
+# to the RTL with the assertions and to the ECO's final netlist with the clones folded back.
+FAST_FOLDED := $(FAST_RESULTS)/3_final_folded.v
+
+$(FAST_FOLDED): $(FAST_RESULTS)/3_final.v scripts/merge_clones.py
+	python3 scripts/merge_clones.py $< $@ $(FAST_REPORTS)/clones_folded.txt
+
+fast-equiv: $(FAST_FOLDED) $(ECO_NETLIST) fast-source
+	tools/equiv.sh $(FAST)/equiv $(ECO_NETLIST) $(ECO)/synth/stages "$(FAST_RTL_FILES)" $(TOP) $(THREADS) $(FAST_FOLDED)
+
+# The bad case turns the first two-input NAND of the folded netlist into a NOR.
+fast-equiv-bad: $(FAST_FOLDED) $(ECO_NETLIST) fast-source
+	@mkdir -p $(FAST)/bad
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(FAST_FOLDED) > $(FAST)/bad/3_final_folded.v
+	! cmp -s $(FAST_FOLDED) $(FAST)/bad/3_final_folded.v
+	if tools/equiv.sh $(FAST)/equiv_bad $(ECO_NETLIST) $(ECO)/synth/stages "$(FAST_RTL_FILES)" $(TOP) $(THREADS) \
+	  $(FAST)/bad/3_final_folded.v; then \
+	  echo "the equivalence job passed a netlist with a changed gate"; exit 1; fi
+
+# OWN CHECKS
+# As for release 1.3, the reports read the ECO's final database through a build folder that holds release
+# 1.2's stages, one for each grade, with that grade's sign-off output. Only the checks that depend on the
+# period run at 150 MHz too.
+FAST_VIEW := $(FAST)/flow
+FAST_VIEW_150 := $(FAST)/flow_150
+FAST_VIEW_FINAL := $(foreach view,$(FAST_VIEW) $(FAST_VIEW_150),$(foreach suffix,.odb .def .v _power.v .gds,$(view)/results/12_final$(suffix)))
+FAST_VIEW_STAGES := $(foreach view,$(FAST_VIEW) $(FAST_VIEW_150),$(foreach stage,1_floorplan 2_pins 3_scan_swap 4_pdn 5_global_place \
+                      6_scan_stitch 7_place 8_clone 9_cts 10_global_route 11_route,$(view)/results/$(stage).odb))
+FAST_ASSUME_OLD := $(foreach file,$(FAST_VIEW_FINAL) $(FAST_VIEW_STAGES) $(ECO_PATCHED_NETLIST) $(FAST_RESULTS)/3_final.v,-o $(file))
+FAST_OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad power-report power-report-bad exception-report \
+                   exception-report-bad worst-paths worst-paths-bad handoff check-views check-views-bad picture picture-bad \
+                   clones-bad scan-flush-final scan-flush-final-bad scan-chains-bad xprop
+FAST_GRADE_CHECKS := stage-slack stage-slack-bad power-report power-report-bad exception-report exception-report-bad \
+                     worst-paths worst-paths-bad
+HANDOFF_GRADE_NAMES := 137 MHz, signoff/$(TOP)_137.toml, SDC files *_137.sdc; 150 MHz, signoff/$(TOP)_150.toml, SDC files *_150.sdc
+HANDOFF_FAST_NAME := 150 MHz timing ECO on release 1.3, signoff/$(TOP)_137.toml and signoff/$(TOP)_150.toml
+
+fast-view: eco-fast
+	for view in $(FAST_VIEW) $(FAST_VIEW_150); do \
+	  rm -rf $$view/results $$view/views && mkdir -p $$view/results $$view/reports $$view/logs $$view/bad && \
+	  for file in $(RESULTS)/*; do ln -s $(abspath $$file) $$view/results/; done && \
+	  rm -f $$view/results/12_final* && \
+	  for suffix in .odb .def .v _power.v .gds; do ln -s $(abspath $(FAST_RESULTS))/3_final$$suffix $$view/results/12_final$$suffix; done && \
+	  ln -s $(abspath $(BUILD)/views) $$view/views || exit 1; \
+	done
+
+# Hold and setup of every mode at every corner of both grades, on the sign-off's parasitics of the ECO.
+fast-timing: fast-view
+	$(call grade_timing,$(FAST_RESULTS)/3_final.def,$(FAST_VIEW_150)/signoff/parasitics,_150,$(FAST_REPORTS)/final_timing_150)
+	$(call grade_timing,$(FAST_RESULTS)/3_final.def,$(FAST_VIEW)/signoff/parasitics,,$(FAST_REPORTS)/final_timing_137)
+	@grep -h worst $(FAST_REPORTS)/final_timing_150/summary.txt $(FAST_REPORTS)/final_timing_137/summary.txt
+	! grep -h "worst -" $(FAST_REPORTS)/final_timing_150/summary.txt $(FAST_REPORTS)/final_timing_137/summary.txt
+
+# The sign-off of each grade (its parasitics and power at least) must have run into its view's signoff folder.
+fast-checks: fast-view
+	status=0; \
+	  $(MAKE) -k $(FAST_OWN_CHECKS) BUILD=$(FAST_VIEW) CONFIG=$(BASE_CONFIG) NETLIST=$(ECO_PATCHED_NETLIST) RTL_FILES="$(FAST_RTL_FILES)" \
+	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_FAST_NAME)" HANDOFF_GRADES="137 150" ASSUME_OLD="$(FAST_ASSUME_OLD)" \
+	    $(FAST_ASSUME_OLD) || status=1; \
+	  $(MAKE) -k $(FAST_GRADE_CHECKS) BUILD=$(FAST_VIEW_150) CONFIG=$(FAST_CONFIG) NETLIST=$(ECO_PATCHED_NETLIST) \
+	    RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_SDC) GRADE=150 ASSUME_OLD="$(FAST_ASSUME_OLD)" $(FAST_ASSUME_OLD) || status=1; \
+	  $(MAKE) -k fast-timing fast-equiv fast-equiv-bad fast-tap-check fast-tap-check-bad fast-clock-wires fast-clock-wires-bad \
+	    || status=1; \
+	  $(MAKE) -k capture-test capture-test-bad xprop-netlist xprop-netlist-bad CAPTURE_NETLIST=$(FAST_RESULTS)/3_final.v \
+	    XPROP_NETLIST=$(FAST_RESULTS)/3_final.v VERIF=$(FAST)/verif $(FAST_ASSUME_OLD) || status=1; \
 	  exit $$status

@@ -1,0 +1,128 @@
+include = "signoff/kampen_ipu_137.limits.toml"
+design = "eco/fast/design.json"
+
+# The ECO's build folder, and those that hold the databases of releases 1.2 and 1.3.
+[vars]
+fast = "build/eco/fast"
+observe = "build/eco/observe"
+flow = "build/flow"
+
+# The ECO only sizes cells, so the synthesized netlist is release 1.3's: release 1.2's with the observation
+# cones added on the macro pins' nets.
+[files]
+synth = "$observe/synth_patched/kampen_ipu.v"
+def = "$fast/results/3_final.def"
+gds = "$fast/results/3_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their own two-flop synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan twins after the floorplan and stitched by location after global placement"
+
+[[timing.macro_pin]]
+name = ["*u_sram/A_DOUT*"]
+reason = "the SRAM view gives A_DOUT a max_capacitance of 6.4e-14 pF, which no wire meets; the pin's own tables reach 0.064 pF"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge", "u_reset_reg.stage_two"]
+modes = ["func"]
+reason = "the request enters clk through u_request_sync, the acknowledge returns to reg_clk through u_acknowledge_sync, and the reg_clk reset reaches the clk side as data through u_port_reset_sync"
+
+# The held address and data drive the port's outputs straight, so the netlist names their flops after those
+# outputs (access_address, access_write_data).
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_address", "u_register_port.access_write_data", "u_register_port.hold_write"]
+modes = ["func"]
+reason = "the held fields are loaded with the request and stay still until its acknowledge; clk reads them only once u_request_sync has passed the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+to = ["u_register_port.reg_rdata"]
+modes = ["func"]
+reason = "read_hold is loaded before the acknowledge rises, and reg_clk takes it into reg_rdata only once u_acknowledge_sync has passed the acknowledge"
+
+# In capture, scan_mode hands both resets to the flops past their synchronizers and the mode holds them
+# inactive, so only the register port's handshake crosses between the clocks there.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge"]
+modes = ["capture"]
+reason = "the request enters clk through u_request_sync and the acknowledge returns to reg_clk through u_acknowledge_sync, as in the functional mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_address", "u_register_port.access_write_data", "u_register_port.hold_write"]
+modes = ["capture"]
+reason = "the held fields are loaded with the request and stay still until its acknowledge; clk reads them only once u_request_sync has passed the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+to = ["u_register_port.reg_rdata"]
+modes = ["capture"]
+reason = "read_hold is loaded before the acknowledge rises, and reg_clk takes it into reg_rdata only once u_acknowledge_sync has passed the acknowledge"
+
+# The chip's TopMetal2 feeds each TopMetal1 strap at both of its ends, along the block's north and south
+# edges. These are the fewest feed points that the chip grid gives, so the drop found here bounds the real one.
+[power]
+mode = "func"
+sources.VDD = [
+  ["TopMetal1", 85.68, 5.0], ["TopMetal1", 85.68, 1321.78], ["TopMetal1", 186.48, 5.0], ["TopMetal1", 186.48, 1321.78],
+  ["TopMetal1", 287.28, 5.0], ["TopMetal1", 287.28, 1321.78], ["TopMetal1", 388.08, 5.0], ["TopMetal1", 388.08, 1321.78],
+  ["TopMetal1", 488.88, 5.0], ["TopMetal1", 488.88, 1321.78], ["TopMetal1", 589.68, 5.0], ["TopMetal1", 589.68, 1321.78],
+  ["TopMetal1", 690.48, 5.0], ["TopMetal1", 690.48, 1321.78], ["TopMetal1", 791.28, 5.0], ["TopMetal1", 791.28, 1321.78],
+  ["TopMetal1", 892.08, 5.0], ["TopMetal1", 892.08, 1321.78], ["TopMetal1", 992.88, 5.0], ["TopMetal1", 992.88, 1321.78],
+  ["TopMetal1", 1093.68, 5.0], ["TopMetal1", 1093.68, 1321.78], ["TopMetal1", 1194.48, 5.0], ["TopMetal1", 1194.48, 1321.78],
+  ["TopMetal1", 1295.28, 5.0], ["TopMetal1", 1295.28, 1321.78], ["TopMetal1", 1396.08, 5.0], ["TopMetal1", 1396.08, 1321.78],
+  ["TopMetal1", 1496.88, 5.0], ["TopMetal1", 1496.88, 1321.78], ["TopMetal1", 1597.68, 5.0], ["TopMetal1", 1597.68, 1321.78],
+  ["TopMetal1", 1698.48, 5.0], ["TopMetal1", 1698.48, 1321.78], ["TopMetal1", 1799.28, 5.0], ["TopMetal1", 1799.28, 1321.78],
+  ["TopMetal1", 1900.08, 5.0], ["TopMetal1", 1900.08, 1321.78], ["TopMetal1", 2000.88, 5.0], ["TopMetal1", 2000.88, 1321.78],
+  ["TopMetal1", 2101.68, 5.0], ["TopMetal1", 2101.68, 1321.78],
+]
+sources.VSS = [
+  ["TopMetal1", 35.28, 5.0], ["TopMetal1", 35.28, 1321.78], ["TopMetal1", 136.08, 5.0], ["TopMetal1", 136.08, 1321.78],
+  ["TopMetal1", 236.88, 5.0], ["TopMetal1", 236.88, 1321.78], ["TopMetal1", 337.68, 5.0], ["TopMetal1", 337.68, 1321.78],
+  ["TopMetal1", 438.48, 5.0], ["TopMetal1", 438.48, 1321.78], ["TopMetal1", 539.28, 5.0], ["TopMetal1", 539.28, 1321.78],
+  ["TopMetal1", 640.08, 5.0], ["TopMetal1", 640.08, 1321.78], ["TopMetal1", 740.88, 5.0], ["TopMetal1", 740.88, 1321.78],
+  ["TopMetal1", 841.68, 5.0], ["TopMetal1", 841.68, 1321.78], ["TopMetal1", 942.48, 5.0], ["TopMetal1", 942.48, 1321.78],
+  ["TopMetal1", 1043.28, 5.0], ["TopMetal1", 1043.28, 1321.78], ["TopMetal1", 1144.08, 5.0], ["TopMetal1", 1144.08, 1321.78],
+  ["TopMetal1", 1244.88, 5.0], ["TopMetal1", 1244.88, 1321.78], ["TopMetal1", 1345.68, 5.0], ["TopMetal1", 1345.68, 1321.78],
+  ["TopMetal1", 1446.48, 5.0], ["TopMetal1", 1446.48, 1321.78], ["TopMetal1", 1547.28, 5.0], ["TopMetal1", 1547.28, 1321.78],
+  ["TopMetal1", 1648.08, 5.0], ["TopMetal1", 1648.08, 1321.78], ["TopMetal1", 1748.88, 5.0], ["TopMetal1", 1748.88, 1321.78],
+  ["TopMetal1", 1849.68, 5.0], ["TopMetal1", 1849.68, 1321.78], ["TopMetal1", 1950.48, 5.0], ["TopMetal1", 1950.48, 1321.78],
+  ["TopMetal1", 2051.28, 5.0], ["TopMetal1", 2051.28, 1321.78],
+]
+
+# FROZEN
+# Release 1.3's layout, of which the ECO changes only the sizes of a few cells on the failing paths.
+[frozen]
+start = "$observe/results/3_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The sizing stage widened these combinational cells on the failing 150 MHz paths, and each shifted one to four
+# sites left into free sites beside it, because the sites to its right were taken. None is a register or a
+# clock-tree cell, so no clock wire or arrival changed.
+except = ["rebuffer7427", "remap11111", "u_preintegrator.u_cov_ram_1.u_collar._345_", "u_preintegrator.u_cov_ram_1.u_collar._463_",
+          "u_preintegrator.u_cov_ram_1.u_collar._491_"]
+reason = "resized combinational cells that took free sites left of them on the 150 MHz paths; no register or clock-tree cell moved"
