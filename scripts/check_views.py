@@ -29,11 +29,13 @@ SPREAD_TOLERANCE = 0.01
 # MODES
 # Clock periods in ns, and the ports that case analysis holds, in each mode's SDC. In capture, scan_en is
 # timed against both clocks.
-MODES = {
-    "func": ({"clk": 7.30, "reg_clk": 20.0}, {"scan_en": "0", "scan_mode": "0"}),
-    "shift": ({"clk": 40.0, "reg_clk": 40.0}, {"scan_en": "1", "scan_mode": "1", "rst_n": "1", "reg_rst_n": "1"}),
-    "capture": ({"clk": 40.0, "reg_clk": 40.0}, {"scan_mode": "1", "rst_n": "1", "reg_rst_n": "1"}),
-}
+# Each speed grade has the three modes, named mode_grade in the hand-off, and differs only in the core period.
+GRADES = {"137": 7.30, "150": 6.667}
+MODES = {}
+for grade, period in GRADES.items():
+    MODES["func_" + grade] = ({"clk": period, "reg_clk": 20.0}, {"scan_en": "0", "scan_mode": "0"})
+    MODES["shift_" + grade] = ({"clk": 40.0, "reg_clk": 40.0}, {"scan_en": "1", "scan_mode": "1", "rst_n": "1", "reg_rst_n": "1"})
+    MODES["capture_" + grade] = ({"clk": 40.0, "reg_clk": 40.0}, {"scan_mode": "1", "rst_n": "1", "reg_rst_n": "1"})
 SAMPLE_OUTPUT = "m_axis_tvalid"
 SAMPLE_INPUT = "imu_valid"
 
@@ -44,7 +46,6 @@ MODE_CONTROLS = ["scan_en", "scan_mode"]
 REGISTER_PORT = re.compile(r"reg_|scan_in\[8\]$|scan_out\[8\]$")
 
 # INPUT BUDGETS AT THE SLOW CORNER
-PERIOD = 7.30
 SETUP_UNCERTAINTY = 0.22
 BUDGETS = [
     ("IMU", re.compile(r"imu_valid$|imu_data\["), 2.9),
@@ -466,11 +467,12 @@ def check_liberty(report, path, corner, ports):
                 report.result(False, "%s inputs: no setup values" % group)
                 continue
             worst = max(values, key=values.get)
-            margin = PERIOD - SETUP_UNCERTAINTY - budget - values[worst]
-            report.result(margin >= 0, "%s inputs: worst setup %.3f ns (%s) + budget %.2f ns + uncertainty %.2f ns "
-                          "= %.3f ns of %.2f ns, margin %.3f ns" % (
-                              group, values[worst], worst, budget, SETUP_UNCERTAINTY,
-                              values[worst] + budget + SETUP_UNCERTAINTY, PERIOD, margin))
+            for grade, period in GRADES.items():
+                margin = period - SETUP_UNCERTAINTY - budget - values[worst]
+                report.result(margin >= 0, "%s inputs at %s MHz: worst setup %.3f ns (%s) + budget %.2f ns + uncertainty "
+                              "%.2f ns = %.3f ns of %.3f ns, margin %.3f ns" % (
+                                  group, grade, values[worst], worst, budget, SETUP_UNCERTAINTY,
+                                  values[worst] + budget + SETUP_UNCERTAINTY, period, margin))
         insertion = [numbers(" ".join(group.attributes.get("values", [])))
                      for timing in pins["clk"].children("timing") if timing.attributes.get("timing_type") == "max_clock_tree_path"
                      for group in timing.groups] if "clk" in pins else []

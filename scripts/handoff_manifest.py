@@ -19,6 +19,7 @@ KINDS = [
     (r"\w+\.lef$", "abstract"),
     (r"\w+_(slow|typ|fast)\.lib$", "timing view, {corner}"),
     (r"\w+_(slow|typ|fast)\.spef$", "parasitics, {corner}"),
+    (r"\w+?_((?:func|shift|capture)_\d+)\.sdc$", "constraints, {grade}"),
     (r"\w+_(\w+)\.sdc$", "constraints, {mode} mode"),
     (r"\w+\.txt$", "report"),
 ]
@@ -29,7 +30,8 @@ def content(name):
         match = re.match(pattern, name)
         if match:
             group = match.group(1) if match.groups() else ""
-            return text.format(corner=CORNERS.get(group, group), mode=group)
+            mode, _, frequency = group.partition("_")
+            return text.format(corner=CORNERS.get(group, group), mode=group, grade="%s mode, %s MHz grade" % (mode, frequency))
     return ""
 
 
@@ -62,6 +64,7 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--commit")
     parser.add_argument("--eco", help="the ECO whose database the views come from")
+    parser.add_argument("--grades", help="the speed grades that the views serve, with their configurations")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
     folder = arguments.folder
@@ -90,6 +93,9 @@ def main():
         output.write("# commit\t%s (%s)\n" % (commit, state))
         if arguments.eco:
             output.write("# eco\t%s\n" % arguments.eco)
+        if arguments.grades:
+            for grade in arguments.grades.split(";"):
+                output.write("# grade\t%s\n" % grade.strip())
         output.write("# written\t%s\n" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC"))
         output.write("file\tcontent\tbytes\tsha256\n")
         for name, size, sha in rows:

@@ -8,7 +8,9 @@ switch $part {
   capture_hold { set mode capture; set corner fast }
   default { error "unknown part $part, not setup, hold, shift, capture or capture_hold" }
 }
-set mode_sdc constraints/$mode.sdc
+# A speed grade other than the base one has its own SDC of each mode, named with its frequency.
+set grade [expr {[info exists ::env(REPORT_GRADE)] && $::env(REPORT_GRADE) ne "" ? "_$::env(REPORT_GRADE)" : ""}]
+set mode_sdc constraints/$mode$grade.sdc
 set libs [set ${corner}_libs]
 regexp {sg13g2_stdcell_(\w+)\.lib$} [lindex $libs 0] -> corner_name
 set spef $::env(REPORT_SPEF_DIR)/$corner_name.spef

@@ -9,7 +9,7 @@ rm -rf "$bad"
 mkdir -p "$bad"
 for file in "$@"; do ln -s "$(realpath "$file")" "$bad/"; done
 rm "$bad/$top.lef" "$bad/${top}_slow.lib" "$bad/${top}_fast.lib" "$bad/$top.v" "$bad/${top}_slow.spef"
-rm -f "$bad/${top}_capture.sdc"
+rm -f "$bad/${top}_capture_150.sdc"
 
 # ABSTRACT
 # Supply pins on TopMetal2, and feature bits 1 and 2 swapped
@@ -33,5 +33,8 @@ sed -E 's/\.(X|Q)\(scan_out\[3\]\)/.\1(scan_out_open)/' "$good/$top.v" > "$bad/$
 ln -s "$(realpath "$good/${top}_typ.spef")" "$bad/${top}_slow.spef"
 
 # CONSTRAINTS
-# The shift mode under the capture name, which holds scan_en by case analysis
-ln -s "$(realpath "$good/${top}_shift.sdc")" "$bad/${top}_capture.sdc"
+# The shift mode under the capture name, which holds scan_en by case analysis, and the 137 MHz functional
+# mode under the 150 MHz name
+ln -s "$(realpath "$good/${top}_shift_150.sdc")" "$bad/${top}_capture_150.sdc"
+rm -f "$bad/${top}_func_150.sdc"
+ln -s "$(realpath "$good/${top}_func_137.sdc")" "$bad/${top}_func_150.sdc"
