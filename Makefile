@@ -972,7 +972,7 @@ $(FAST_REPORTS)/start_timing/summary.txt: $(FAST_START_SPEF) eco/fast/timing.tcl
 
 # ECO STAGES
 FAST_ENV = FLOW_RESULTS=$(FAST_RESULTS) FLOW_REPORTS=$(FAST_REPORTS) FLOW_SDC=$(FAST_SDC) ECO_RESULTS=$(FAST_RESULTS) \
-           ECO_REPORTS=$(FAST_REPORTS) ECO_START_DB=$(FAST_RESULTS)/0_start.odb ECO_SPEF=$(FAST_START_SPEF) ECO_SDC=$(FAST_SDC) \
+           ECO_REPORTS=$(FAST_REPORTS) ECO_SIZE_PASS=$(1) ECO_SPEF=$(FAST_START_SPEF) \
            ECO_ANTENNA_REPORT=$(FAST_REPORTS)/antenna_route.rpt ECO_CLOCK_SPANS=$(FAST)/clock_spans.txt
 
 define fast_stage
@@ -982,7 +982,7 @@ $(STAMPS)/fast_$(1): $(3) FORCE
 $(FAST_RESULTS)/$(1).odb: $(STAMPS)/fast_$(1)
 	@mkdir -p $(FAST_RESULTS) $(FAST_REPORTS) $(FAST_LOGS)
 	@echo "ECO $(1)"
-	env $(FAST_ENV) $$(call run_pnr,eco/fast/$(2).tcl,$(FAST_LOGS)/$(1).log) || { tail -20 $(FAST_LOGS)/$(1).log; exit 1; }
+	env $$(call FAST_ENV,$(1)) $$(call run_pnr,eco/fast/$(2).tcl,$(FAST_LOGS)/$(1).log) || { tail -20 $(FAST_LOGS)/$(1).log; exit 1; }
 	tools/log_check.sh layout $(FAST_LOGS)/$(1).log
 endef
 
@@ -994,7 +994,8 @@ $(FAST)/clock_spans.txt: $(ECO_RESULTS)/3_final.odb eco/observe/clock_wires.py
 	python3 eco/observe/clock_wires.py spans $(ECO_RESULTS)/3_final.def $@
 
 $(eval $(call fast_stage,1_size,size,$(FAST_RESULTS)/0_start.odb $(FAST_START_SPEF) $(FAST)/clock_spans.txt))
-$(eval $(call fast_stage,2_route,route,$(FAST_RESULTS)/1_size.odb))
+$(eval $(call fast_stage,1_size_base,size,$(FAST_RESULTS)/1_size.odb $(FAST_START_SPEF) $(FAST)/clock_spans.txt))
+$(eval $(call fast_stage,2_route,route,$(FAST_RESULTS)/1_size_base.odb))
 $(eval $(call fast_stage,3_final,final,$(FAST_RESULTS)/2_route.odb $(FAST_REPORTS)/antenna_route.rpt $(FAST)/clock_spans.txt))
 
 $(FAST_REPORTS)/antenna_route.rpt: $(FAST_RESULTS)/2_route.odb eco/observe/antenna_check.tcl

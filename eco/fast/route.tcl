@@ -1,4 +1,4 @@
-set stage_input 1_size
+set stage_input 1_size_base
 set stage_corners {slow fast}
 set stage_after_tree 1
 source flow/load.tcl
@@ -13,19 +13,23 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # CHANGED NETS
-# Every net on a pin of a resized cell has new pin shapes, so its wires go and it is routed again whole.
+# Every net on a pin of a resized cell or a new buffer has new pins or pin shapes, so its wires go and it is
+# routed again whole.
 set changed {}
-set report [open $::env(ECO_REPORTS)/sizing.txt]
-while {[gets $report line] >= 0} {
-  if {![regexp {^resized (\S+) } $line -> name]} continue
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "the sizing report names $name, which the database lacks" }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+foreach pass [dict keys $sizing_passes] {
+  set report [open $::env(ECO_REPORTS)/sizing_$pass.txt]
+  while {[gets $report line] >= 0} {
+    if {![regexp {^(?:resized|buffered) (\S+) (\S+)} $line -> name buffer]} continue
+    if {[string match buffered* $line]} { set name $buffer }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "the sizing report names $name, which the database lacks" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+    }
   }
+  close $report
 }
-close $report
 puts "ECO: [dict size $changed] nets changed"
 
 global_route -start_incremental

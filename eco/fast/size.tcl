@@ -1,9 +1,13 @@
 source flow/settings.tcl
 source eco/fast/settings.tcl
 source eco/observe/sites.tcl
+set pass $::env(ECO_SIZE_PASS)
+set pass_input [dict get $sizing_passes $pass input]
+set pass_sdc [dict get $sizing_passes $pass sdc]
+set target [dict get $sizing_passes $pass target]
 
 # LAYOUT AND PARASITICS
-# The start database is timed on the sign-off's slow-corner parasitics of that layout, under the 150 MHz
+# The database is timed on the sign-off's slow-corner parasitics of the start layout, under the pass's
 # constraints. A resized cell keeps its wires until the route stage, so only its pin loads and drive change
 # here.
 set spef $::env(ECO_SPEF)
@@ -11,10 +15,10 @@ foreach lib $slow_libs { read_liberty $lib }
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_db $::env(ECO_START_DB)
+read_db $::env(ECO_RESULTS)/$pass_input.odb
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+read_sdc $pass_sdc
 foreach clock [all_clocks] { set_propagated_clock $clock }
 read_spef $spef
 
@@ -100,6 +104,39 @@ proc take_sites {inst sites} {
   $inst setLocation $x $y
 }
 
+# A combinational cell that the buffer fallback may relieve of its output net.
+proc bufferable {inst pin} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match eco_observe_* [$inst getName]]} { return 0 }
+  if {[get_property [get_lib_cells */[$master getName]] is_sequential]} { return 0 }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] ne "CORE"} { return 0 }
+  }
+  return 1
+}
+
+# Moves every load of the cell's output net to a new net behind a buffer placed beside the cell.
+proc buffer_output {inst pin index} {
+  global buffer_master
+  set block [ord::get_db_block]
+  set driver [$inst findITerm $pin]
+  set net [$driver getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] eco_fast_buffer_$index]
+  set box [$inst getBBox]
+  place_near $buffer [$box xMax] [$box yMin]
+  set buffered [odb::dbNet_create $block eco_fast_net_$index]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  return [$buffer getName]
+}
+
 proc end_slack {pin} {
   get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack
 }
@@ -115,12 +152,13 @@ proc ends_below {target} {
 # PATHS
 # Each endpoint below the target gets the single resize on its worst path that gains it most, again and
 # again, while no other endpoint falls below the target or the worst slack.
-set target $sizing_target
-set report [open $::env(ECO_REPORTS)/sizing.txt w]
-puts $report "# target $target ns at the slow corner, [file tail $::env(ECO_SDC)]"
+set report [open $::env(ECO_REPORTS)/sizing_$pass.txt w]
+puts $report "# $pass: target $target ns at the slow corner, [file tail $pass_sdc]"
 set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $target]
 puts $report "before: worst [format %.3f [worst_slack]] ns, [llength $ends] endpoints below the target"
 set changed {}
+set buffers {}
+set buffering [dict get $sizing_passes $pass buffer]
 foreach end $ends {
   set end_pin [get_property $end endpoint]
   set end_name [get_full_name $end_pin]
@@ -134,6 +172,7 @@ foreach end $ends {
 
     # Stages of the worst path, slowest first.
     set stages {}
+    set drivers {}
     set previous ""
     foreach point [get_property [lindex [find_timing_paths -path_delay max -to $end_pin] 0] points] {
       set pin [get_property $point pin]
@@ -141,6 +180,7 @@ foreach end $ends {
       if {$previous ne "" && [get_property $pin direction] eq "output"} {
         set inst [$block findInst [get_full_name [get_property $pin instance]]]
         if {$inst ne "NULL" && [sizable $inst]} { lappend stages [list [expr {$arrival - $previous}] $inst] }
+        if {$inst ne "NULL"} { lappend drivers [list [expr {$arrival - $previous}] $inst [get_property $pin lib_pin_name]] }
       }
       set previous $arrival
     }
@@ -176,9 +216,20 @@ foreach end $ends {
         replace_cell [get_cells $name] $master
       }
     }
+    # A pass that allows it puts a buffer behind the slowest stage that no resize helps, if that stage is
+    # slower than the limit and its net reaches no macro pin, port or clock.
     if {$best eq ""} {
-      puts $report "  no resize gains more"
-      break
+      set slowest [lindex [lsort -real -decreasing -index 0 $drivers] 0]
+      lassign $slowest delay inst pin
+      if {!$buffering || $slowest eq "" || $delay < $buffer_min_delay || ![bufferable $inst $pin]} {
+        puts $report "  no resize gains more"
+        break
+      }
+      set buffer [buffer_output $inst $pin [dict size $buffers]]
+      dict set buffers $buffer [$inst getName]
+      puts $report [format "  %-60s %s behind %s/%s, a stage of %.3f ns; %.3f ns with its new net unextracted" \
+                      $buffer $buffer_master [$inst getName] $pin $delay [end_slack $end_pin]]
+      continue
     }
     lassign $best name master candidate sites
     set inst [$block findInst $name]
@@ -191,6 +242,10 @@ foreach end $ends {
 }
 puts $report "\nafter: worst [format %.3f [worst_slack]] ns, [ends_below $target] endpoints below the target"
 puts $report "cells resized: [dict size $changed]"
+puts $report "buffers added: [dict size $buffers]"
+dict for {buffer name} $buffers {
+  puts $report "buffered $name $buffer"
+}
 dict for {name start} $changed {
   lassign $start master location
   set inst [$block findInst $name]
@@ -214,4 +269,4 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-write_db $::env(ECO_RESULTS)/1_size.odb
+write_db $::env(ECO_RESULTS)/$pass.odb
