@@ -529,3 +529,154 @@ specification's release 1.3 sections.
      - low
      - Text corrected
      - none (documents)
+
+Release 1.4 speed grades
+------------------------
+
+The plan's section on release 1.4, a 150 MHz grade of the same layout made by
+a timing ECO on release 1.3's routed database, was reviewed once by a
+reviewer who received only the statement of work and the plan. It confirmed
+that a period 0.633 ns shorter lowers every ``clk`` setup slack by exactly
+that much, and the power and throughput arithmetic. Its five findings, 52 to
+56, were fixed in the plan before the ECO. The specification gives the design
+(section Speed grades (release 1.4)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 35 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - The plan listed a cell moved next to its loads among the fixes, while
+       the ``[frozen]`` table kept placement and excused only a resized cell
+       that legalization moves. Moving ``u_sequencer.write_now[8]`` toward
+       covariance RAM 0 would also reroute its clock and scan wires and
+       change its clock arrival, so the uniform 0.633 ns shift and the
+       unchanged hold would no longer hold for its paths
+     - medium
+     - The ECO works on combinational cells only (sizing, buffering, pin
+       swaps, moves). No register or clock-tree sink is added or moved, and
+       a moved combinational cell is named under ``except`` with its reason
+     - the ``[frozen]`` check of both grades' sign-off; hold at every corner
+       in both sign-offs; the clock wire comparison with release 1.3
+   * - 53
+     - ``test_flip_bit`` into ``u_cov_ram_1.u_collar.test_fail`` is at
+       -0.154 ns at 6.667 ns. If sizing could not close it, the plan allowed
+       only an RTL change, which in practice adds a register in each collar:
+       a new clock sink and scan flop that the kept tree and chains forbid
+     - medium
+     - The self-check field is loaded only at a start command, and the first
+       compare comes after the first March element has written all 256
+       addresses. The 150 MHz constraints may time its paths to the six
+       ``test_fail`` flops as two-cycle paths with the hold check at the
+       original edge, and an assertion-only RTL patch states both facts.
+       Sizing alone is used if it closes the path with margin, and then no
+       exception is added
+     - the 150 MHz sign-off (the path's slack, the exception report); the
+       assertions in the locked bench's memory-test runs; the planted fault
+       that loads the field outside a start (``registers`` fails)
+   * - 54
+     - The locked ``tb/pending`` row ``*`` could be read as a blanket waiver,
+       and new logic would have had no way to get the tests that its
+       mutants need
+     - low
+     - The row only lets the project list a miss, each on its own row with
+       its figure, and covers nothing by itself. A case for new logic goes
+       into a bench patch of the ECO that keeps every run, check and
+       expected value of release 1.3
+     - the lock check; bench, mutants and coverage in both sign-offs
+   * - 55
+     - A 52.5 mW goal at 150 MHz gave away about 6 mW against the estimate
+       of 42.13 x 150/137 = 46.1 mW, and a workload left at the bench's
+       7.30 ns clock would scale only the clock nets, understating data
+       power and IR drop by about 9%
+     - medium
+     - Both grades keep the 48 mW budget, and the 150 MHz workload runs the
+       bench clock at 6.667 ns (``+period_ns=6.667``)
+     - ``power_mw`` of both sign-offs, with the check that the workload
+       runs at the signed-off period; the ratio of the two figures
+   * - 56
+     - The port shares at 6.667 ns left out the 0.22 ns setup uncertainty,
+       so a note or script using them would be 0.22 ns loose
+     - low
+     - 3.55 ns on the IMU port, 2.80 ns on the AXI4-Stream port and 3.15 ns
+       on the feature bus
+     - the port budgets in the 150 MHz sign-off; each port's worst path in
+       the worst-path report at 150 MHz
+
+Findings 57 to 62 come from one review of the specification's section Speed
+grades (release 1.4), written before the ECO was signed off, by a reviewer who
+received only the statement of work, the plan and that section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 35 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - The sizing keeps a resize on setup at the slow corner alone, and no
+       stage times hold after it. A faster cell on an SRAM input path,
+       whose hold is made up by delay cells, could turn a hold slack of
+       +0.02 ns negative at the fast corner, in both grades
+     - high
+     - Hold delay cells have one size and the buffer rule skips them. After
+       the route, the grade timing times setup and hold in every mode at
+       every corner of both grades on the sign-off's extraction and fails on
+       any miss, beside the sign-off's slack check
+     - the sign-off's slack check of both grades; ``make fast-timing``
+   * - 58
+     - The sizing runs on the router's timer, which read the self-check
+       path 0.153 ns below the sign-off's timing on the same parasitics, and
+       the section claimed the path closed on that timer alone
+     - high
+     - The section gives the comparison of the two timers on every endpoint
+       below 0.3 ns (within 2 ps except the two self-check paths, where the
+       router's is lower) and judges every result on the sign-off's timing
+     - the sign-off of both grades; the grade timing's endpoint lists; the
+       release run record's before-and-after table
+   * - 59
+     - The section said that the 150 MHz files run ``clk`` at 6.667 ns,
+       which read literally would time capture and shift at 150 MHz and fail
+       ``scan_en`` by several nanoseconds
+     - medium
+     - Only ``func_150.sdc`` runs ``clk`` at 6.667 ns; the shift and capture
+       files keep 40 ns and differ only in the crossing bounds
+     - the 150 MHz sign-off's sdc check; the view check of the hand-off's
+       SDC files of both grades
+   * - 60
+     - The two-cycle argument let the field change at any start, and rested
+       on ``read_line[3]`` being in step with six collars' ``compare[1]``,
+       which no assertion ties
+     - medium
+     - The section states that a start is accepted only while the test is
+       idle (the existing assertion ``start_only_when_idle``), and that the
+       collars' alignment is by construction only, so an exception would
+       first need an assertion in each collar. No exception is used
+     - the bench's assertions; the planted fault in the 150 MHz
+       configuration
+   * - 61
+     - The section did not say that the fill is removed before sizing and
+       put back after, listed only moved cells for the ``[frozen]`` check,
+       and gave the clock wire comparison no failure condition
+     - low
+     - The stage table says both; the ``except`` list names the five moved
+       cells by their real instance names; the comparison fails on any
+       difference in any clock net
+     - the ``[frozen]`` check of both grades; ``make fast-clock-wires`` and
+       its bad case
+   * - 62
+     - The IR estimate at 150 MHz was 0.52% where 0.47% x 150/137 gives
+       0.51%, the limit holds on each supply net while one figure was
+       given, and +1.403 ns was not said to be the crossing bound
+     - low
+     - 0.51%, the worst net's figure, and +1.403 ns named as the crossing
+       bound into the register port's read hold register
+     - none (documents)

@@ -905,6 +905,12 @@ The fold gates, multiplexers and buffers follow from the fold table and do not
 depend on the route. The diodes do, and that run needed none. The ECO's goal
 is at most 1,000 added cells.
 
+Release 1.4 adds no cell. Its timing ECO gives nine combinational cells of
+release 1.3's layout another drive strength on the paths that fail at
+150 MHz, and five of them take free sites beside them (section Speed grades
+(release 1.4)). The antenna checks of that ECO found no violation, so it
+added no diode, and the count stays at release 1.3's.
+
 Memories
 --------
 
@@ -1942,3 +1948,280 @@ macro's read-register gate was open. Over the patterns every functional net
 must be seen at 0 and at 1, every tie net at 1 only and the net on
 ``A_BIST_EN`` at 0 only. Its bad cases, a netlist with one tap tied to 0 and
 one with two taps swapped between bits, must fail at that macro and bit.
+
+Speed grades (release 1.4)
+--------------------------
+
+Release 1.4 signs off one layout at two speed grades. The base grade runs
+``clk`` at 7.30 ns (137 MHz), as every earlier release did, and the fast grade
+runs it at 6.667 ns (150 MHz). ``reg_clk`` stays at 20 ns and shift and
+capture at 40 ns, and the uncertainty (0.05 ns for hold, 0.22 ns for setup),
+the 5% OCV and the corners are those of section Sign-off modes. The layout is
+release 1.3's with a few cells resized by a timing ECO (section ECO stages at
+150 MHz).
+
+=======  ========  =================================  ==========================================
+Grade    ``clk``   Sign-off configuration             SDC files (func, shift, capture, crossings)
+=======  ========  =================================  ==========================================
+137 MHz  7.30 ns   ``signoff/kampen_ipu_137.toml``    ``constraints/func.sdc``, ``shift.sdc``,
+                                                      ``capture.sdc``, ``crossings.sdc``
+150 MHz  6.667 ns  ``signoff/kampen_ipu_150.toml``    ``constraints/func_150.sdc``,
+                                                      ``shift_150.sdc``, ``capture_150.sdc``,
+                                                      ``crossings_150.sdc``
+=======  ========  =================================  ==========================================
+
+Only ``func_150.sdc`` runs ``clk`` at 6.667 ns. ``shift_150.sdc`` and
+``capture_150.sdc`` keep both clocks at 40 ns, as their 137 MHz twins do, and
+differ from them only in the crossing bounds, which ``crossings_150.sdc`` and
+``capture_150.sdc`` set at 6.667 ns. Both configurations sign off the same
+database, and the hand-off carries the SDC of every mode for each grade.
+
+Port budgets and bounds
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The external delays are the neighbours' delays, so they stay in nanoseconds,
+and the block's own share loses the whole 0.633 ns. The share is the period
+less the external delay and the 0.22 ns of setup uncertainty.
+
+=============  ==============  ==============  ==============
+Port           External delay  Share, 137 MHz  Share, 150 MHz
+=============  ==============  ==============  ==============
+IMU            2.9 ns          4.18 ns         3.55 ns
+AXI4-Stream    3.65 ns         3.43 ns         2.80 ns
+feature bus    3.3 ns          3.78 ns         3.15 ns
+register port  8.0 ns of 20    11.78 ns        11.78 ns
+=============  ==============  ==============  ==============
+
+The paths between ``clk`` and ``reg_clk`` and, in func, the asynchronous reset
+inputs are bounded at one core period by ``set_max_delay
+-ignore_clock_latency``, 7.3 ns at 137 MHz and 6.667 ns at 150 MHz. The
+bounds start at the handshake registers and the reset ports (section Timing
+budgets), and the same paths keep ``set_false_path -hold``.
+
+The self-check path
+~~~~~~~~~~~~~~~~~~~
+
+At 6.667 ns the worst endpoint of release 1.3's layout is the memory test's
+self-check, from the field ``check_bit`` (output ``test_flip_bit``) through a
+collar's flip mask and comparator into ``u_cov_ram_1.u_collar.test_fail``, at
+-0.154 ns in the sign-off's timing of that layout under the 150 MHz
+constraints. The field is loaded only at an accepted start command, and the
+first compare comes after the first March step has written all 256 addresses.
+In simulation the nearest compare came 261 cycles after a change of the field.
+The path could therefore be timed over two cycles, but the ECO's sizing closed
+it (section Resizing), so no multicycle exception is used and the SDC files of
+both grades hold none.
+
+The patch ``eco/fast/rtl.patch`` adds two assertions to ``memory_test`` and
+nothing else, and synthesis of the patched RTL gives a netlist byte-identical
+to release 1.3's:
+
+* ``check_bit_only_at_start`` holds that the field changes only at a start
+  command. A start is accepted only while the test is idle, which the
+  existing assertion ``start_only_when_idle`` holds, so the field can't change
+  in the middle of a test.
+* ``no_compare_after_check_bit_change`` holds that no compare
+  (``read_line[3]``, in step with each collar's ``compare[1]``) comes in the
+  cycle of a change of the field or in the two after it.
+
+Together they make a two-cycle path from the field to the six ``test_fail``
+flops safe, should the grade ever need one. ``test_fail`` takes the
+comparator's result only at the edge that ends a cycle with ``compare[1]``
+high, and loads 0 at every other edge, so the second assertion puts every
+edge that can see the field at least three cycles after the edge that changed
+it. The hold check would stay at the launch edge. The fault case of the
+150 MHz configuration also clears the field when the test leaves, while the
+last reads are still compared, and the testbench's ``registers`` run must fail
+on both assertions. ``read_line[3]`` is in step with each collar's
+``compare[1]`` by construction, three stages with the same reset behind the
+same command bits. No assertion ties the six collars' stages to it, so a
+two-cycle exception would first need that assertion in each collar. Since no
+exception is used, nothing rests on it today.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The block's budget is 48 mW at both grades, on the workload at the typical
+corner. The 150 MHz workload runs the testbench clock at 6.667 ns
+(``+period_ns=6.667``), so that the data nets switch at the grade's rate and
+not only the clock nets. Nearly all of the 42.13 mW of release run S12 is
+dynamic, so the estimate at 150 MHz is 42.13 x 150/137 = 46.1 mW, and the
+static IR drop grows with the current from S12's 0.47% to about 0.51%. The
+limit of 3% holds on each supply net, and the figures below are the worst
+net's.
+
+=======  =========  =========================  ========  =========================
+Grade    Power,     Power, sign-off of         IR drop,  IR drop, sign-off of
+         estimate   release 1.4                estimate  release 1.4
+=======  =========  =========================  ========  =========================
+137 MHz  42.13 mW   @@FIGURE: power 137@@      0.47%     @@FIGURE: IR 137@@
+150 MHz  46.1 mW    @@FIGURE: power 150@@      0.51%     @@FIGURE: IR 150@@
+=======  =========  =========================  ========  =========================
+
+ECO stages at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The frozen files of releases 1.2 and 1.3 stay locked, so ``make`` rebuilds
+both, and the ECO works on a copy of release 1.3's final database. The stages
+run in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 80
+
+   * - #
+     - Stage
+     - Work
+   * - 1
+     - releases 1.2 and 1.3
+     - rebuilds both and compares their final DEFs with the released
+       checksums (1.2 ``bb496ddc…``, 1.3 ``74d8c9ef…``). A difference fails
+       the build.
+   * - 2
+     - ``0_start``
+     - a copy of release 1.3's final database
+   * - 3
+     - start timing
+     - the sign-off's extraction of release 1.3's layout (``signoff run`` of
+       release 1.3's configuration with only its parasitics), and every mode
+       at every corner under the 150 MHz constraints on it, one corner a
+       session (``eco/fast/timing.tcl``)
+   * - 4
+     - ``1_size``
+     - removes the fill, resizes cells on the endpoints below 0.15 ns at
+       the slow corner under ``func_150.sdc`` (section Resizing,
+       ``eco/fast/size.tcl``) and legalizes with every other cell locked
+   * - 5
+     - ``1_size_base``
+     - the same script on the endpoints below 1.45 ns under the 137 MHz
+       ``capture.sdc``, with a buffer allowed where no resize helps
+   * - 6
+     - ``2_route``
+     - removes the wires of every net on a resized cell's or a new buffer's
+       pin and routes those nets again, incremental global route and then
+       detailed route
+   * - 7
+     - antenna check
+     - OpenROAD's check of ``2_route``'s DEF
+   * - 8
+     - ``3_final``
+     - a diode beside each gate pin that the check names, fill, and the
+       database, DEF and netlists
+   * - 9
+     - GDS
+     - the merge of the final DEF with the kit's cells and the SRAM
+   * - 10
+     - antenna check
+     - OpenROAD's check of the final DEF, which must find no violation
+   * - 11
+     - clock wires
+     - compares every clock net's wiring with release 1.3's final DEF and
+       fails on any difference in any clock net
+   * - 12
+     - tap check
+     - the taps of release 1.3 on the final database
+
+``make signoff`` then signs off both grades side by side and runs the
+project's own checks on the ECO's database. In the ECO's stage run the route
+stage routed 21 nets again, with 20 violations after the first pass of the
+detailed route and none after the next. Both antenna checks found no
+violation, so no diode was added. The clock wire comparison found none of the
+1,645 clock nets changed, and the tap check passed 562 of 562 nets.
+
+Resizing
+~~~~~~~~
+
+The sizing stage times the database on the sign-off's slow-corner parasitics
+of release 1.3's layout, in two passes. The first, under ``func_150.sdc``,
+takes every endpoint below 0.15 ns. The second, under the 137 MHz
+``capture.sdc``, takes every endpoint below 1.45 ns, which keeps the crossing
+bound of the base grade in shift and capture above release 1.3's +1.403 ns
+(below). Each endpoint gets, round by round, the single resize that gains it
+most among the eight slowest stages of its worst path. A resize is kept only
+if no other endpoint falls below the target and the worst slack falls below
+neither its old value nor the target.
+
+* Only combinational cells off the clock nets are resized, never a register
+  and never one of release 1.3's observation cells. Hold delay cells have a
+  single size in the kit, so they are never resized, and the buffer rule
+  below skips them.
+* A wider cell takes the free sites right of it and, if they are too few,
+  shifts left into free sites, which exclude the clock nets' Metal1 runs with
+  two sites either side (section Placement on free sites). Such a cell has
+  moved, and it is listed under the ``except`` of the ``[frozen]`` check with
+  its reason. A move must gain 0.02 ns more than a resize in place.
+* In the second pass only, a stage slower than 1.0 ns that no resize helps
+  gets a ``sg13g2_buf_4`` beside its driver, which takes over every load of
+  the net. The net must reach no macro pin, port or clock, so no tapped net of
+  release 1.3 ever gets a buffer.
+* The stage removes the fill first, and every other cell is locked around
+  legalization. The stage fails if one moves.
+
+The stage runs on the router's timer, which reads the self-check path at
+-0.307 ns where the sign-off's timing reads -0.154 ns on the same parasitics.
+Of the 120 endpoints that both read below 0.3 ns, the others agree within
+2 ps, except the accelerometer sample RAM's self-check, which the router's
+timer reads 0.037 ns lower. The gap is particular to the self-check paths,
+whose slowest stages drive 0.1 pF nets with slews of 1 to 1.6 ns, and there
+the sizing aims with the more pessimistic figure. A decision on the router's
+timer is still not a sign-off figure. Every result
+is judged on the sign-off's own timing: the sign-off of both grades, and the
+grade timing of every mode at every corner on the sign-off's extraction of
+the final layout, which fails on any setup or hold miss. Resizing speeds up
+early data too, so hold is judged there at every corner, not in the sizing.
+
+The ECO's sizing reports list these changes (masters without their
+``sg13g2_`` prefix, collar and wrapper cells under ``u_preintegrator``):
+
+===============================  =========  =========  ============  ============================
+Cell                             From       To         Placement     Endpoint
+===============================  =========  =========  ============  ============================
+``u_cov_ram_1.u_collar._463_``   nand2b_1   nand2b_2   3 sites left  ``u_cov_ram_1`` ``test_fail``
+``load_slew3529``                buf_2      buf_4      in place      ``u_cov_ram_1`` ``test_fail``
+``u_cov_ram_1.u_collar._491_``   inv_1      inv_2      1 site left   ``u_cov_ram_1`` ``test_fail``
+``u_cov_ram_1.u_collar._345_``   nor2_1     nor2_2     2 sites left  ``u_cov_ram_1`` ``test_fail``
+``load_slew3286``                buf_2      buf_4      in place      ``u_cov_ram_1`` ``test_fail``
+``u_cov_ram_0._1603_``           inv_16     inv_4      in place      ``u_cov_ram_0`` ``A_DIN[45]``
+``rebuffer7427``                 buf_1      buf_4      4 sites left  sequencer ``factor_word[44]``
+``rebuffer6509``                 buf_1      buf_2      in place      lane 2 ``stage_rows[83]``
+``remap11111``                   nand2_1    nand2_2    2 sites left  ``u_cov_ram_0`` ``A_DIN[15]``
+``eco_fast_buffer_0``            (new)      buf_4      new cell      ``read_hold[18]``, behind
+                                                                     ``u_register_port._1411_``
+``eco_fast_buffer_1``            (new)      buf_4      new cell      ``read_hold[10]``, behind
+                                                                     ``u_register_port._1332_``
+===============================  =========  =========  ============  ============================
+
+On the router's timer the self-check endpoint went from -0.307 to +0.180 ns
+and ``A_DIN[45]`` from -0.017 to +0.331 ns. Seven endpoints were below the
+first target before sizing and one after, ``A_DIN[39]`` of ``u_cov_ram_0`` at
++0.134 ns, which no resize improved. The second pass exists because the first
+ECO build, without it, cost the base grade's worst shift and capture endpoint
+0.6 ps (+1.4025 against +1.4031 ns). That endpoint is the crossing bound into
+the register port's read hold register, and no cell on it was touched. The
+rerouted nets of the self-check field cross the read multiplexer's long nets,
+and the extraction gave those nets about 0.02 fF more ground capacitance. The
+multiplexer's four-input gates (``nand4_1``, 1.3 ns into 57 fF) have a single
+size, so the pass buffers their outputs, and both endpoints read above 1.7 ns
+before extraction.
+
+Rules of both grades
+~~~~~~~~~~~~~~~~~~~~
+
+Every release 1.3 target holds at both grades, except the period and the
+bounds given above:
+
+* hold in every mode at every corner,
+* every stage of the exponential pipeline and of every lane positive and
+  within 1.5 ns of the tightest stage, SRAM access stages aside,
+* at most 24 loads on a lane or sequencer register, and a static IR drop of
+  at most 3% on each rail,
+* the outline, DRC, LVS and antennas, coverage and mutants,
+* throughput in cycles, 101,940 cycles a window in release run S12 (0.74 ms at
+  137 MHz, 0.68 ms at 150 MHz) and 397 cycles a sample with three lanes,
+* the memory test in 5,895 cycles with the healthy signature 0xA44E0E29,
+* the tap check of all 562 nets and the capture test.
+
+At the base grade setup must also be no worse than release 1.3's figures in
+release run S12: +0.479 ns in func, and +1.403 ns in shift and capture, where
+the worst endpoint is the crossing bound into the register port's read hold
+register (+0.770 ns at 6.667 ns before the ECO).

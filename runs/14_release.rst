@@ -62,19 +62,36 @@ S12          release run, clone of         see the verdict above
              4234b5b
 ===========  ============================  =====================================================
 
-The rtl check failed in obs_t2 and G6 on the ECO and, in G6, on release 1.2's
-database too: it found no partner for 26 registers of the RTL (sequencer
-``previous_column`` and ``group``, the lanes' ``tag_stage_2`` taken as whole
-words) and 143 of the final netlist (the same registers bit by bit), and then
-read 2,533 registers and 97 SRAM inputs as different. Both configurations
-carried a pending row for it as a fault of the check when S12 started, and in
-S12 the check passed 7 of 7 on both from the same files, so the rows were
-removed after the run. The cause was not found. The own jobs stand beside
-it: ``make equiv-final`` proves release 1.2's RTL, synthesized, placed and
-folded final netlists equal, and ``make eco-equiv`` proves the patched RTL
-equal to its synthesized netlist and that equal to the ECO's folded final
-netlist, register by register with only ``scan_en`` held, so ``scan_mode``
-and the fold are compared too.
+The rtl check failed in obs_t2 and G6 on both configurations with the same
+figures. It found no partner for 26 registers of the RTL (the lanes'
+``tag_stage_2`` and the sequencer's ``previous_column``, ``group``,
+``diagonal_accel_pipe`` and ``diagonal_high_pipe``) or for 143 of the final
+netlist (those 26 and 117 copies from the clone stage), and then read 2,533
+registers and 97 SRAM inputs as different. Both configurations carried a
+pending row for it as a fault of the check when S12 started, and in S12 the
+check passed 7 of 7 on both, so the rows were removed after the run.
+
+A later comparison of G6's and S12's sign-off folders settled what the
+target-specific RTL list removed by ea04c89 did and did not do. It was not
+the cause. In G6 release 1.2 was synthesized once, from ``rtl/``, before the
+ECO's source copy existed, and its synthesized netlist, its final DEF and the
+netlists that the check exported from both layouts are byte for byte those
+of S12. The 22 RTL files of release 1.2 and the 23 patched files have the
+same SHA-256 in G6 and S12, and both runs used signoff 1.6d with the same
+seed. The list could only have reached release 1.2's synthesis through the
+ECO's equivalence job, which runs after the sign-off, and G6's make was
+stopped before it. In S12 the check paired every register and proved all but
+378 compare points, which passed the random runs; in G6 it left 169
+registers without a partner. The check matches registers by behaviour under
+time limits, and G6 and obs_t2 ran beside other long jobs on the same machine
+(G6's first comparison took 76 min, S12's whole check 47 min), so load is the
+likely cause. No rerun has shown it, so the cause is not proven.
+
+The own jobs stand beside the check: ``make equiv-final`` proves release
+1.2's RTL, synthesized, placed and folded final netlists equal, and ``make
+eco-equiv`` proves the patched RTL equal to its synthesized netlist and that
+equal to the ECO's folded final netlist, register by register with only
+``scan_en`` held, so ``scan_mode`` and the fold are compared too.
 
 In G6 the sign-off compared the ECO's layout with the patched RTL synthesized
 afresh. That synthesis restructured the delta-state multiplier, which the
@@ -193,7 +210,8 @@ What failed or was not run
 --------------------------
 
 - The sign-off's rtl check in the trial and record runs (above); it passed
-  in S12.
+  in S12, and its failure in G6 is most likely the machine's load, which no
+  rerun has shown.
 - No ``[[fault]]`` is configured for the ECO's configuration, so its faults
   check has nothing to judge; release 1.2's four faults run on the level.
 - No fault simulation of the scan patterns over the fold was run, and the

@@ -109,6 +109,8 @@ proc bufferable {inst pin} {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match eco_observe_* [$inst getName]]} { return 0 }
   if {[get_property [get_lib_cells */[$master getName]] is_sequential]} { return 0 }
+  # Hold delay cells are slow on purpose.
+  if {[string match sg13g2_dlygate* [$master getName]]} { return 0 }
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} { return 0 }
   foreach iterm [$net getITerms] {
