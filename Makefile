@@ -913,7 +913,7 @@ FAST_SDC := constraints/func_150.sdc
 FAST_SDCS := $(wildcard constraints/*_150.sdc)
 FAST_VARS := -D flow=$(BUILD) -D observe=$(ECO) -D fast=$(FAST)
 
-.PHONY: released eco-fast fast-source fast-signoff-front fast-timing fast-view fast-checks fast-equiv fast-equiv-bad \
+.PHONY: released released-bad fast-timing-bad eco-fast fast-source fast-signoff-front fast-timing fast-view fast-checks fast-equiv fast-equiv-bad \
         fast-tap-check fast-tap-check-bad fast-clock-wires fast-clock-wires-bad
 
 $(FAST)/released.txt: $(RESULTS)/12_final.odb $(ECO_RESULTS)/3_final.odb
@@ -923,6 +923,13 @@ $(FAST)/released.txt: $(RESULTS)/12_final.odb $(ECO_RESULTS)/3_final.odb
 	@cat $@
 
 released: $(FAST)/released.txt
+
+# The bad case changes one digit of a coordinate in a copy of release 1.2's final DEF.
+released-bad: $(FAST)/released.txt
+	@mkdir -p $(FAST)/bad
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 1 )/' $(RESULTS)/12_final.def > $(FAST)/bad/12_final.def
+	printf '%s  %s\n' $(RELEASE_12_DEF_SHA) $(FAST)/bad/12_final.def > $(FAST)/bad/released.sha256
+	if sha256sum -c $(FAST)/bad/released.sha256; then echo "the release check passed a changed DEF"; exit 1; fi
 
 # The assertions' patch goes on after release 1.3's, and every patch must apply with no offset and no fuzz.
 $(STAMPS)/fast_source: FORCE
@@ -1109,6 +1116,10 @@ fast-timing: fast-view
 	@grep -h worst $(FAST_REPORTS)/final_timing_150/summary.txt $(FAST_REPORTS)/final_timing_137/summary.txt
 	! grep -h "worst -" $(FAST_REPORTS)/final_timing_150/summary.txt $(FAST_REPORTS)/final_timing_137/summary.txt
 
+# The bad case is release 1.3's layout at 150 MHz, which misses setup on two endpoints.
+fast-timing-bad: $(FAST_REPORTS)/start_timing/summary.txt
+	if ! grep "worst -" $<; then echo "the grade timing passed release 1.3's layout at 150 MHz"; exit 1; fi
+
 # The sign-off of each grade (its parasitics and power at least) must have run into its view's signoff folder.
 fast-checks: fast-view
 	status=0; \
@@ -1117,7 +1128,8 @@ fast-checks: fast-view
 	    $(FAST_ASSUME_OLD) || status=1; \
 	  $(MAKE) -k $(FAST_GRADE_CHECKS) BUILD=$(FAST_VIEW_150) CONFIG=$(FAST_CONFIG) NETLIST=$(ECO_PATCHED_NETLIST) \
 	    RTL_FILES="$(FAST_RTL_FILES)" FUNC_SDC=$(FAST_SDC) GRADE=150 ASSUME_OLD="$(FAST_ASSUME_OLD)" $(FAST_ASSUME_OLD) || status=1; \
-	  $(MAKE) -k fast-timing fast-equiv fast-equiv-bad fast-tap-check fast-tap-check-bad fast-clock-wires fast-clock-wires-bad \
+	  $(MAKE) -k released-bad fast-timing fast-timing-bad fast-equiv fast-equiv-bad fast-tap-check fast-tap-check-bad \
+	    fast-clock-wires fast-clock-wires-bad \
 	    || status=1; \
 	  $(MAKE) -k capture-test capture-test-bad xprop-netlist xprop-netlist-bad CAPTURE_NETLIST=$(FAST_RESULTS)/3_final.v \
 	    XPROP_NETLIST=$(FAST_RESULTS)/3_final.v VERIF=$(FAST)/verif $(FAST_ASSUME_OLD) || status=1; \
