@@ -336,7 +336,7 @@ SIGNOFF_TIMER := openroad -no_init -no_splash -threads $(THREADS) -exit
 $(REPORTS)/exceptions.txt: $(RESULTS)/12_final.odb scripts/exception_report.tcl $(addprefix constraints/,$(addsuffix $(GRADE_SDC).sdc,$(TIMING_MODES))) \
                            constraints/kampen_ipu.sdc constraints/crossings$(GRADE_SDC).sdc
 	for mode in $(TIMING_MODES); do \
-	  env REPORT_MODE=$$mode FLOW_SDC=constraints/$$mode$(GRADE_SDC).sdc REPORT_FILE=$(REPORTS)/exceptions_$$mode.txt \
+	  env REPORT_MODE=$$mode FLOW_SDC=constraints/$${mode}$(GRADE_SDC).sdc REPORT_FILE=$(REPORTS)/exceptions_$$mode.txt \
 	    $(call run_pnr,scripts/exception_report.tcl,$(LOGS)/exceptions_$$mode.log) || { tail -5 $(LOGS)/exceptions_$$mode.log; exit 1; }; \
 	done
 	cat $(foreach mode,$(TIMING_MODES),$(REPORTS)/exceptions_$(mode).txt) > $@
