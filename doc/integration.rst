@@ -2,9 +2,9 @@ Kampen-IPU integration notes
 ============================
 
 Kampen-IPU is delivered as one flat hard block, ``kampen_ipu``, on IHP SG13G2.
-It is 2,123.52 x 1,326.78 um, runs its core clock ``clk`` at 137 MHz and its
-register port clock ``reg_clk`` at 50 MHz, and is fed through the TopMetal1
-straps. The chip owns TopMetal2 over the block. What the block does at its
+It is 2,123.52 x 1,326.78 um, runs its core clock ``clk`` at 137 MHz, or at
+150 MHz in the fast grade of release 1.4, and its register port clock
+``reg_clk`` at 50 MHz, and is fed through the TopMetal1 straps. The chip owns TopMetal2 over the block. What the block does at its
 ports is specified in the interface specification.
 
 Instancing and views
@@ -24,34 +24,43 @@ every file, the commit that made them and the run's name
 ``make check-views`` reads the folder back and checks it (see Checks of the
 views below).
 
-Release 1.3's views come from the ECO's final database, the routed database
-of release 1.2 with the observation of the SRAM inputs added (specification,
-section ECO stage). ``make eco-checks`` builds them by the same rules into
-``build/eco/observe/flow/handoff``, and the manifest names the ECO and its
-sign-off configuration. The pins, outline, placement and clock tree are
-release 1.2's, so the LEF and the pin plan below are unchanged.
+Release 1.4's views come from the final database of its timing ECO, release
+1.3's routed database with eleven cells resized or added (specification,
+section Speed grades (release 1.4)). One database serves both speed grades.
+``make fast-checks`` builds the views by the same rules into
+``build/eco/fast/flow/handoff``, and the manifest names the ECO, both grades
+and their sign-off configurations. The pins, outline, placement of every
+register and the clock tree are release 1.2's, so the LEF and the pin plan
+below are unchanged. Release 1.3's views came from its own ECO's database in
+the same way (``build/eco/observe/flow/handoff``).
 
-============================  ==================================================
-File                          Use
-============================  ==================================================
-``kampen_ipu.gds``            chip GDS merge, DRC and LVS
-``kampen_ipu.lef``            chip floorplan, placement and routing (abstract)
-``kampen_ipu_slow.lib``       chip synthesis and setup timing, slow_1p08V_125C
-``kampen_ipu_typ.lib``        timing at typ_1p20V_25C
-``kampen_ipu_fast.lib``       hold timing, fast_1p32V_m40C
-``kampen_ipu.v``              flat timing with the SPEF, gate-level simulation
-``kampen_ipu_power.v``        the same netlist with supply connections, for LVS
-``kampen_ipu_CORNER.spef``    parasitics of the routed block, one file a corner,
-                              with that corner's RC
-``kampen_ipu_func.sdc``       the block's constraints in the functional mode
-``kampen_ipu_shift.sdc``      the block's constraints in scan shift
-``kampen_ipu_capture.sdc``    the block's constraints in scan capture
-``stage_slack.txt``           routed per-stage slack of the exponential pipeline
-                              and every MAC lane, slow corner
-``clone_check.txt``           the registers cloned from placed timing, each with
-                              its copies and the loads of each
-``scan_chains.txt``           the nine scan chains of the final netlist
-============================  ==================================================
+================================  ==================================================
+File                              Use
+================================  ==================================================
+``kampen_ipu.gds``                chip GDS merge, DRC and LVS
+``kampen_ipu.lef``                chip floorplan, placement and routing (abstract)
+``kampen_ipu_slow.lib``           chip synthesis and setup timing, slow_1p08V_125C
+``kampen_ipu_typ.lib``            timing at typ_1p20V_25C
+``kampen_ipu_fast.lib``           hold timing, fast_1p32V_m40C
+``kampen_ipu.v``                  flat timing with the SPEF, gate-level simulation
+``kampen_ipu_power.v``            the same netlist with supply connections, for LVS
+``kampen_ipu_CORNER.spef``        parasitics of the routed block, one file a corner,
+                                  with that corner's RC
+``kampen_ipu_func_137.sdc``       the block's constraints in the functional mode,
+                                  137 MHz grade
+``kampen_ipu_shift_137.sdc``      the block's constraints in scan shift, 137 MHz
+                                  grade
+``kampen_ipu_capture_137.sdc``    the block's constraints in scan capture, 137 MHz
+                                  grade
+``kampen_ipu_func_150.sdc``       the functional mode of the 150 MHz grade
+``kampen_ipu_shift_150.sdc``      scan shift of the 150 MHz grade
+``kampen_ipu_capture_150.sdc``    scan capture of the 150 MHz grade
+``stage_slack.txt``               routed per-stage slack of the exponential pipeline
+                                  and every MAC lane, slow corner
+``clone_check.txt``               the registers cloned from placed timing, each with
+                                  its copies and the loads of each
+``scan_chains.txt``               the nine scan chains of the final netlist
+================================  ==================================================
 
 Each Liberty view is written in a session of its own corner, from the
 functional constraints without their ``set_driving_cell`` lines, so its arcs
@@ -59,7 +68,7 @@ hold the block alone and the chip's own drivers are timed by the chip. The
 views carry the clock tree's insertion delay (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk`` and ``reg_clk``).
 
-The three SDC files are written back by the layout tool from a session that
+The six SDC files are written back by the layout tool from a session that
 reads the mode's own constraints on the routed block after its parasitics.
 We write them rather than copy the project's constraint files, because those
 files source the sign-off tool's SDC procedures and resolve the port budgets
@@ -153,11 +162,11 @@ chip needs no timing relation between them.
 =======  =============================  ==============================  ================
 Mode     ``clk``                        ``reg_clk``                     SDC
 =======  =============================  ==============================  ================
-func     7.30 ns, ``scan_en`` and       20.0 ns                         ``kampen_ipu_func.sdc``
+func     7.30 ns, ``scan_en`` and       20.0 ns                         ``kampen_ipu_func_137.sdc``
          ``scan_mode`` held at 0
-shift    40 ns (25 MHz), ``scan_en``    40 ns                           ``kampen_ipu_shift.sdc``
+shift    40 ns (25 MHz), ``scan_en``    40 ns                           ``kampen_ipu_shift_137.sdc``
          and ``scan_mode`` held at 1
-capture  40 ns (25 MHz), ``scan_mode``  40 ns                           ``kampen_ipu_capture.sdc``
+capture  40 ns (25 MHz), ``scan_mode``  40 ns                           ``kampen_ipu_capture_137.sdc``
          held at 1, ``scan_en`` free
 =======  =============================  ==============================  ================
 
@@ -191,6 +200,34 @@ the functional mode, with no hold check. In scan shift and capture every port,
 ``scan_en`` included in capture, has 10 ns in and out of the 40 ns period,
 and the resets are held inactive (1) by case analysis, as the tester must
 hold them through the test.
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 1.4 signs off the same layout at two grades. The chip picks one and
+reads that grade's three SDC files, with the same Liberty views, netlist and
+SPEF for both.
+
+=======  ========  =============================================  ===============================
+Grade    ``clk``   SDC files                                      Sign-off configuration
+=======  ========  =============================================  ===============================
+137 MHz  7.30 ns   ``kampen_ipu_func_137.sdc``,                   ``signoff/kampen_ipu_137.toml``
+                   ``kampen_ipu_shift_137.sdc``,
+                   ``kampen_ipu_capture_137.sdc``
+150 MHz  6.667 ns  ``kampen_ipu_func_150.sdc``,                   ``signoff/kampen_ipu_150.toml``
+                   ``kampen_ipu_shift_150.sdc``,
+                   ``kampen_ipu_capture_150.sdc``
+=======  ========  =============================================  ===============================
+
+The port budgets above hold at both grades, because they are the
+neighbours' delays. At 150 MHz the block's own share is 0.633 ns smaller
+(3.55 ns behind the IMU inputs, 2.80 ns behind ``m_axis_tready``, 3.15 ns
+behind the feature bus), and the crossing and reset bounds are 6.667 ns.
+Shift and capture run at 40 ns in both grades. The workload's power at the typical
+corner is 42.13 mW at 137 MHz and 46.11 mW at 150 MHz, with the testbench
+clocked at the grade's period, and the static drop 0.47% and 0.51% on the
+worst rail (release run S13). The supply grid needs nothing more at either
+grade (Supply).
 
 Resets
 ------

@@ -2054,9 +2054,12 @@ net's.
 Grade    Power,     Power, sign-off of         IR drop,  IR drop, sign-off of
          estimate   release 1.4                estimate  release 1.4
 =======  =========  =========================  ========  =========================
-137 MHz  42.13 mW   @@FIGURE: power 137@@      0.47%     @@FIGURE: IR 137@@
-150 MHz  46.1 mW    @@FIGURE: power 150@@      0.51%     @@FIGURE: IR 150@@
+137 MHz  42.13 mW   42.13 mW (S13)             0.47%     0.47%, 5.6 mV on VSS
+150 MHz  46.1 mW    46.11 mW (S13)             0.51%     0.51%, 6.2 mV on VSS
 =======  =========  =========================  ========  =========================
+
+The ratio of the two powers is 1.094, against 150/137 = 1.095, so nearly the
+whole workload's power follows the clock, as the estimate assumed.
 
 ECO stages at 150 MHz
 ~~~~~~~~~~~~~~~~~~~~~
