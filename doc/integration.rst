@@ -126,6 +126,16 @@ stream and the read registers are stopped.
 The sign-off analyzed the drop at the typical corner. The specification
 (section Power grid) derives the grid from these figures.
 
+Release 1.4 draws, on the same workload with the testbench clocked at each
+grade's period (release run S13):
+
+=======  ===========  ===========  ===========  ============================
+Grade    Slow         Typical      Fast         Drop, worst, typical
+=======  ===========  ===========  ===========  ============================
+137 MHz  34.9 mW      42.1 mW      51.6 mW      5.0 mV on VDD, 5.6 mV on VSS
+150 MHz  38.2 mW      46.1 mW      56.5 mW      5.4 mV on VDD, 6.2 mV on VSS
+=======  ===========  ===========  ===========  ============================
+
 Pins
 ----
 
@@ -410,3 +420,9 @@ Open weaknesses
   map, so neighbouring cells may hold equal values in that step.
 * The Liberty views cover the functional mode only. Chip timing of shift and
   capture uses the netlist, the SPEF and the mode's SDC.
+* The Liberty views are the same for both grades, written from the 137 MHz
+  functional constraints, and the chip times each grade with that grade's
+  SDC. At 150 MHz the block keeps
+  +0.165 ns behind ``m_axis_tready`` and +0.135 ns on its worst internal path
+  at the slow corner (S13), so a chip that runs the fast grade has less room
+  for clock skew toward the block than at 137 MHz.
