@@ -381,3 +381,30 @@ compared with it.
      - 0
      - 0
      - 1,231,798
+   * - F1 (`15_release.rst`)
+     - 8608c19, work tree, trial
+     - 1.4 GDS, sign-off of both grades stopped (137 MHz killed out of memory); frozen, slack, bench, coverage, lvs passed; own checks on its files
+     - +0.135 (150 MHz), +0.768 (137 MHz)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,838
+   * - R2 (`15_release.rst`)
+     - fb77417, clean clone, record run
+     - 1.4 GDS, full sign-off of both grades with ``--record``: 30 and 29 passed, rtl failed on both; extra DRC rules passed
+     - +0.135 (150 MHz), +0.768 (137 MHz)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,838
+   * - S13 (`15_release.rst`)
+     - c039ab9, clean checkout, release bars
+     - 1.4 GDS, full sign-off of both grades: SIGNOFF PASS, 31 and 32 passed; own checks passed
+     - +0.135 (150 MHz), +0.768 (137 MHz)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,838
