@@ -70,8 +70,7 @@ Class of endpoint, func at the slow corner             Endpoints  Worst     Exam
 memory-test self-check into a collar's ``test_fail``   2          -0.154    ``u_cov_ram_1``
 covariance RAM write data (``A_DIN``)                  24         -0.016    ``u_cov_ram_0``
                                                                             ``A_DIN[45]``
-sequencer ``factor_word``, ``entry_low`` from
-covariance RAM 0's read register                       2          +0.064    ``factor_word[44]``
+sequencer from covariance RAM 0's read register        2          +0.064    ``factor_word[44]``
 lane multipliers' first stage                          63         +0.125    lane 2
                                                                             ``stage_rows[83]``
 other sequencer registers                              4          +0.160
