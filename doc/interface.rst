@@ -177,7 +177,8 @@ Requests on one resource
   it stays set.
 * A write of ``LIVE_ENABLE`` = 0 stops live integration at the next sample
   boundary. The open live window is discarded, and its samples lose their
-  protection. Setting it again starts a new window at the next sample received.
+  protection. Setting it again, even before that boundary, starts a new window
+  at the next sample received.
 * A reintegration command and the end of a live window in the same cycle: the
   live factor is packed first.
 * An IMU write and a pipeline read of the sample RAMs in the same cycle: the

@@ -577,8 +577,9 @@ write of sample n replaces sample n - 256, so it is allowed only if
 itself, against the runs as they stand in that cycle. A sample that was
 accepted into the holding register in the cycle a reintegration was taken is
 therefore checked against the new run before it is written. The live run also
-covers samples that arrive while integration waits for a factor slot, so a long
-stream stall holds the IMU port instead of losing samples.
+covers samples that arrive while integration waits for a factor slot while
+``LIVE_ENABLE`` is 1, so a long stream stall holds the IMU port instead of
+losing samples.
 
 A reintegration command is checked in the cycle it is taken, with
 
