@@ -35,7 +35,7 @@ export TOP
         clock-report clock-report-bad scan-enable-report scan-enable-report-bad utilization utilization-bad reports reports-bad handoff tools-present clean FORCE
 .DELETE_ON_ERROR:
 
-all: flow checks report check-floorplan eco-fast
+all: flow checks report check-floorplan eco-live
 
 # CONTENT STAMPS
 # A stamp holds the hash of a step's inputs and is rewritten only when that hash changes, so make redoes a
@@ -501,9 +501,9 @@ early: $(RESULTS)/7_place.odb
 signoff-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/front
 
-# From a clean checkout: releases 1.2 and 1.3 rebuilt and compared with their released DEFs, the 150 MHz ECO
-# on release 1.3's database, the sign-off of both grades side by side, and the project's own checks with
-# their bad cases on the ECO's database, which is the release. The own checks run whatever the verdicts, and
+# From a clean checkout: releases 1.2, 1.3 and 1.4 rebuilt and compared with their released DEFs, the
+# LIVE_ENABLE ECO on release 1.4's database, the sign-off of both grades side by side, and the project's own
+# checks with their bad cases on the ECO's database, which is the release. The own checks run whatever the verdicts, and
 # the target fails if any failed.
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed.
 # The reports that time the layout read the sign-off's parasitics, so they and the hand-off follow its run.
@@ -513,22 +513,22 @@ OWN_CHECKS := scan-enable-report scan-enable-report-bad reports reports-bad powe
               scan-flush-final scan-flush-final-bad scan-chains-bad xprop xprop-bad
 
 signoff: clean
-	$(MAKE) layout gds eco eco-fast fast-view
+	$(MAKE) layout gds eco eco-fast eco-live live-view
 	status=0; \
-	  signoff run $(BASE_CONFIG) -j $(THREADS) $(FAST_VARS) --out $(FAST_VIEW)/signoff $(if $(RECORD),--record) \
-	    $(if $(RELEASE),--release) > $(FAST)/signoff_137.log 2>&1 & base=$$!; \
-	  signoff run $(FAST_CONFIG) -j $(THREADS) $(FAST_VARS) --out $(FAST_VIEW_150)/signoff $(if $(RECORD),--record) \
-	    $(if $(RELEASE),--release) > $(FAST)/signoff_150.log 2>&1 & fast=$$!; \
+	  signoff run $(BASE_CONFIG) -j $(THREADS) $(LIVE_VARS) --out $(LIVE_VIEW)/signoff $(if $(RECORD),--record) \
+	    $(if $(RELEASE),--release) > $(LIVE)/signoff_137.log 2>&1 & base=$$!; \
+	  signoff run $(FAST_CONFIG) -j $(THREADS) $(LIVE_VARS) --out $(LIVE_VIEW_150)/signoff $(if $(RECORD),--record) \
+	    $(if $(RELEASE),--release) > $(LIVE)/signoff_150.log 2>&1 & fast=$$!; \
 	  wait $$base || status=1; \
 	  wait $$fast || status=1; \
-	  tail -3 $(FAST)/signoff_137.log $(FAST)/signoff_150.log; \
-	  $(MAKE) -k fast-checks RUN=$(RUN) $(if $(HANDOFF_COMMIT),HANDOFF_COMMIT=$(HANDOFF_COMMIT)) || status=1; \
+	  tail -3 $(LIVE)/signoff_137.log $(LIVE)/signoff_150.log; \
+	  $(MAKE) -k live-checks RUN=$(RUN) $(if $(HANDOFF_COMMIT),HANDOFF_COMMIT=$(HANDOFF_COMMIT)) || status=1; \
 	  exit $$status
 
 signoff-timing: $(RESULTS)/12_final.odb
 	signoff run $(CONFIG) -j $(THREADS) -D flow=$(BUILD) --only slack,electrical --out $(BUILD)/signoff-timing
 
-ci: tools-present signoff-front eco-signoff-front fast-signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad \
+ci: tools-present signoff-front eco-signoff-front live-signoff-front flow checks report check-floorplan check-floorplan-bad check-flow-bad \
     equiv early
 
 tools-present:
@@ -1133,4 +1133,222 @@ fast-checks: fast-view
 	    || status=1; \
 	  $(MAKE) -k capture-test capture-test-bad xprop-netlist xprop-netlist-bad CAPTURE_NETLIST=$(FAST_RESULTS)/3_final.v \
 	    XPROP_NETLIST=$(FAST_RESULTS)/3_final.v VERIF=$(FAST)/verif $(FAST_ASSUME_OLD) || status=1; \
+	  exit $$status
+
+# RELEASE 1.5: LIVE_ENABLE CUT
+# A functional ECO on release 1.4's final database: a register that cuts the live window in flight from the
+# live run when LIVE_ENABLE is cleared, its gates, and its own clock leaf. Signed off at 137 and 150 MHz with
+# the same configurations, which now read this ECO's database. Release 1.4's rebuilt DEF must be the
+# released one, since the ECO and its [frozen] check start from it.
+RELEASE_14_DEF_SHA := 5aa6644d9f6720acee855c75aa493276b784fab17197183257269f896086f993
+LIVE := build/eco/live
+LIVE_SRC := $(LIVE)/src
+LIVE_RESULTS := $(LIVE)/results
+LIVE_REPORTS := $(LIVE)/reports
+LIVE_LOGS := $(LIVE)/logs
+LIVE_PATCHES := $(FAST_PATCHES) eco/live/rtl.patch eco/live/tb.patch
+LIVE_RTL_FILES := $(addprefix $(LIVE_SRC)/,$(LEVEL_RTL_FILES)) $(LIVE_SRC)/rtl/sram_fold.sv
+LIVE_NETLIST := $(LIVE)/synth/$(TOP).v
+LIVE_PATCHED_NETLIST := $(LIVE)/synth_patched/$(TOP).v
+LIVE_VARS := $(FAST_VARS) -D live=$(LIVE)
+# the clock branch that gains the new leaf buffer, and the leaf's net
+LIVE_CLOCK_NETS := clknet_8_0__f_clk eco_live_clock_leaf_net
+
+.PHONY: eco-live live-source live-signoff-front live-view live-timing live-checks live-equiv live-equiv-bad \
+        live-tap-check live-tap-check-bad live-clock-wires live-clock-wires-bad released-live released-live-bad
+
+$(LIVE)/released.txt: $(FAST)/released.txt $(FAST_RESULTS)/3_final.odb
+	@mkdir -p $(@D)
+	printf '%s  %s\n' $(RELEASE_14_DEF_SHA) $(FAST_RESULTS)/3_final.def > $@.sha256
+	sha256sum -c $@.sha256 > $@ || { cat $@; echo "the rebuilt release 1.4 DEF differs from the released one"; exit 1; }
+	@cat $(FAST)/released.txt $@
+
+released-live: $(LIVE)/released.txt
+
+# The bad case changes one digit of a coordinate in a copy of release 1.4's final DEF.
+released-live-bad: $(LIVE)/released.txt
+	@mkdir -p $(LIVE)/bad
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 1 )/' $(FAST_RESULTS)/3_final.def > $(LIVE)/bad/3_final.def
+	printf '%s  %s\n' $(RELEASE_14_DEF_SHA) $(LIVE)/bad/3_final.def > $(LIVE)/bad/released.sha256
+	if sha256sum -c $(LIVE)/bad/released.sha256; then echo "the release check passed a changed DEF"; exit 1; fi
+
+# The window control's patch goes on after those of releases 1.3 and 1.4, each with no offset and no fuzz.
+$(STAMPS)/live_source: FORCE
+	$(call stamp,live_source,$(LEVEL_RTL_FILES) tb/kampen_ipu_tb.sv $(LIVE_PATCHES) eco/observe/sram_fold.sv eco/observe/fold.tsv \
+	  eco/observe/bench_fold.py,true)
+
+$(LIVE_SRC)/rtl/sram_fold.sv: $(STAMPS)/live_source
+	rm -rf $(LIVE_SRC)
+	mkdir -p $(LIVE_SRC)
+	cp -r rtl tb $(LIVE_SRC)/
+	for patch in $(LIVE_PATCHES); do \
+	  patch -d $(LIVE_SRC) -p1 -F 0 --no-backup-if-mismatch --batch < $$patch > $(LIVE_SRC)/patch.log 2>&1 \
+	    && ! grep -q -E "offset|fuzz|FAILED|rej" $(LIVE_SRC)/patch.log || { cat $(LIVE_SRC)/patch.log; echo "$$patch does not apply cleanly"; exit 1; }; \
+	done
+	python3 eco/observe/bench_fold.py eco/observe/fold.tsv --check $(LIVE_SRC)/tb/kampen_ipu_tb.sv
+	cp eco/observe/sram_fold.sv $@
+
+live-source: $(LIVE_SRC)/rtl/sram_fold.sv
+
+# Release 1.3's synthesized netlist with the ECO's cells, which the sign-off compares the layout with.
+$(LIVE_PATCHED_NETLIST): $(ECO_PATCHED_NETLIST) eco/live/cells.tsv eco/live/synth_patch.py
+	@mkdir -p $(@D)
+	python3 eco/live/synth_patch.py $(ECO_PATCHED_NETLIST) eco/live/cells.tsv $@
+
+# ECO STAGES
+LIVE_ENV = FLOW_RESULTS=$(LIVE_RESULTS) FLOW_REPORTS=$(LIVE_REPORTS) FLOW_SDC=$(FAST_SDC) ECO_RESULTS=$(LIVE_RESULTS) \
+           ECO_REPORTS=$(LIVE_REPORTS) ECO_ANTENNA_REPORT=$(LIVE_REPORTS)/antenna_route.rpt ECO_CLOCK_SPANS=$(LIVE)/clock_spans.txt
+
+define live_stage
+$(STAMPS)/live_$(1): $(3) FORCE
+	$$(call stamp,live_$(1),$(FLOW_COMMON) $(FAST_SDCS) eco/live/settings.tcl eco/live/cells.tsv eco/observe/sites.tcl \
+	  eco/live/$(2).tcl $(3),$(PNR_VERSION))
+
+$(LIVE_RESULTS)/$(1).odb: $(STAMPS)/live_$(1)
+	@mkdir -p $(LIVE_RESULTS) $(LIVE_REPORTS) $(LIVE_LOGS)
+	@echo "ECO $(1)"
+	env $(LIVE_ENV) $$(call run_pnr,eco/live/$(2).tcl,$(LIVE_LOGS)/$(1).log) || { tail -20 $(LIVE_LOGS)/$(1).log; exit 1; }
+	tools/log_check.sh layout $(LIVE_LOGS)/$(1).log
+endef
+
+$(LIVE_RESULTS)/0_start.odb: $(FAST_RESULTS)/3_final.odb $(LIVE)/released.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LIVE)/clock_spans.txt: $(FAST_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	python3 eco/observe/clock_wires.py spans $(FAST_RESULTS)/3_final.def $@
+
+$(eval $(call live_stage,1_cells,cells,$(LIVE_RESULTS)/0_start.odb $(LIVE)/clock_spans.txt))
+$(eval $(call live_stage,2_route,route,$(LIVE_RESULTS)/1_cells.odb))
+$(eval $(call live_stage,3_final,final,$(LIVE_RESULTS)/2_route.odb $(LIVE_REPORTS)/antenna_route.rpt $(LIVE)/clock_spans.txt))
+
+$(LIVE_REPORTS)/antenna_route.rpt: $(LIVE_RESULTS)/2_route.odb eco/observe/antenna_check.tcl
+	$(call ECO_ANTENNA_CHECK,$(LIVE_RESULTS)/2_route.def,$@,$(LIVE_LOGS)/antenna_route.log) || { tail -5 $(LIVE_LOGS)/antenna_route.log; exit 1; }
+	@tail -1 $(LIVE_LOGS)/antenna_route.log
+
+$(LIVE_REPORTS)/antenna_final.rpt: $(LIVE_RESULTS)/3_final.odb eco/observe/antenna_check.tcl
+	$(call ECO_ANTENNA_CHECK,$(LIVE_RESULTS)/3_final.def,$@,$(LIVE_LOGS)/antenna_final.log) || { tail -5 $(LIVE_LOGS)/antenna_final.log; exit 1; }
+	grep -q "^antenna violations: 0$$" $(LIVE_LOGS)/antenna_final.log || { tail -1 $(LIVE_LOGS)/antenna_final.log; exit 1; }
+
+$(LIVE_RESULTS)/3_final.v $(LIVE_RESULTS)/3_final.def $(LIVE_RESULTS)/3_final_power.v: $(LIVE_RESULTS)/3_final.odb ;
+
+$(LIVE_RESULTS)/3_final.gds: $(LIVE_RESULTS)/3_final.odb flow/gds.py
+	klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map -rd "lefs=$(LAYOUT_LEFS)" \
+	  -rd def_file=$(LIVE_RESULTS)/3_final.def -rd "gds_files=$(KIT_GDS)" -rd gds_out=$@ -r flow/gds.py > $(LIVE_LOGS)/gds.log 2>&1 \
+	  || { tail -5 $(LIVE_LOGS)/gds.log; exit 1; }
+	@tail -1 $(LIVE_LOGS)/gds.log
+
+# CLOCK WIRES AND TAPS
+# Every clock net's wiring must be release 1.4's but the branch that gained the new leaf and the leaf itself.
+$(LIVE_REPORTS)/clock_wires.txt: $(LIVE_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	python3 eco/observe/clock_wires.py compare $(FAST_RESULTS)/3_final.def $(LIVE_RESULTS)/3_final.def $@ $(LIVE_CLOCK_NETS) \
+	  || { grep FAIL $@; exit 1; }
+	@tail -2 $@
+
+live-clock-wires: $(LIVE_REPORTS)/clock_wires.txt
+
+# The bad case moves the first wire of the first clock leaf net by one track.
+live-clock-wires-bad: $(LIVE_RESULTS)/3_final.odb eco/observe/clock_wires.py
+	@mkdir -p $(LIVE)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); net = text.index("- clknet_leaf_"); \
+	  match = re.compile(r"ROUTED (\w+) \( (\d+)").search(text, net); \
+	  text = text[:match.start(2)] + str(int(match.group(2)) + 480) + text[match.end(2):]; open(sys.argv[2], "w").write(text)' \
+	  $(LIVE_RESULTS)/3_final.def $(LIVE)/bad/3_final.def
+	! cmp -s $(LIVE_RESULTS)/3_final.def $(LIVE)/bad/3_final.def
+	if python3 eco/observe/clock_wires.py compare $(FAST_RESULTS)/3_final.def $(LIVE)/bad/3_final.def $(LIVE)/bad/clock_wires.txt \
+	  $(LIVE_CLOCK_NETS); then echo "the clock wire comparison passed a moved clock wire"; exit 1; fi
+	@grep FAIL $(LIVE)/bad/clock_wires.txt
+
+$(LIVE_REPORTS)/tap_check.txt: $(LIVE_RESULTS)/3_final.odb eco/observe/tap_check.tcl eco/observe/fold.tsv
+	$(call ECO_TAP_CHECK,$<,$@,$(LIVE_LOGS)/tap_check.log) || { cat $@; exit 1; }
+	@tail -2 $@
+
+live-tap-check: $(LIVE_REPORTS)/tap_check.txt
+
+live-tap-check-bad: $(LIVE_RESULTS)/3_final.odb eco/observe/tap_check.tcl tests/eco/tap_moved.tcl
+	@mkdir -p $(LIVE)/bad
+	env ECO_CHECK_DB=$< ECO_BAD_DB=$(LIVE)/bad/tap_moved.odb $(call run_pnr,tests/eco/tap_moved.tcl,$(LIVE_LOGS)/tap_moved.log) \
+	  || { tail -5 $(LIVE_LOGS)/tap_moved.log; exit 1; }
+	if $(call ECO_TAP_CHECK,$(LIVE)/bad/tap_moved.odb,$(LIVE)/bad/tap_check.txt,$(LIVE_LOGS)/tap_check_bad.log); then \
+	  echo "the tap check passed a tap ahead of a buffer"; exit 1; fi
+	@grep FAIL $(LIVE)/bad/tap_check.txt
+
+eco-live: $(LIVE_RESULTS)/3_final.gds $(LIVE_PATCHED_NETLIST) $(LIVE_REPORTS)/antenna_final.rpt $(LIVE_REPORTS)/clock_wires.txt \
+          $(LIVE_REPORTS)/tap_check.txt live-source
+
+live-signoff-front: live-source
+	signoff run $(FAST_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/live_front
+	signoff run $(BASE_CONFIG) -j $(THREADS) --only lock,design --out build/signoff/live_base_front
+
+# EQUIVALENCE
+# The patched RTL is synthesized afresh for this job alone: the RTL is proved equal to that netlist, and that
+# netlist to the ECO's final netlist with the clones folded. The sign-off's equiv check compares the final
+# netlist with release 1.3's synthesized netlist with the ECO's cells, which the equivalence tool can't read
+# (release 1.3's cones declare their wires after their first use).
+LIVE_FOLDED := $(LIVE_RESULTS)/3_final_folded.v
+
+$(STAMPS)/live_synth: $(SRAM_LIB) $(LIVE_SRC)/rtl/sram_fold.sv FORCE
+	$(call stamp,live_synth,$(LIVE_RTL_FILES) $(SRAM_LIB) tools/synth.tcl tools/tools.mk constraints/kampen_ipu.sdc $(FUNC_SDC) \
+	  constraints/crossings.sdc,$(SYNTH_VERSION))
+
+$(LIVE_NETLIST): $(STAMPS)/live_synth
+	@mkdir -p $(@D) $(LIVE_LOGS)
+	$(call run_synth,$(@D),$(LIVE_LOGS)/synth.log,RTL_FILES="$(LIVE_RTL_FILES)") || { tail -20 $(LIVE_LOGS)/synth.log; exit 1; }
+	tools/log_check.sh synth $(LIVE_LOGS)/synth.log
+
+$(LIVE_FOLDED): $(LIVE_RESULTS)/3_final.v scripts/merge_clones.py
+	python3 scripts/merge_clones.py $< $@ $(LIVE_REPORTS)/clones_folded.txt
+
+live-equiv: $(LIVE_FOLDED) $(LIVE_NETLIST) live-source
+	tools/equiv.sh $(LIVE)/equiv $(LIVE_NETLIST) $(LIVE)/synth/stages "$(LIVE_RTL_FILES)" $(TOP) $(THREADS) $(LIVE_FOLDED)
+
+# The bad case turns the ECO's new AND gate at the live_open register into an OR.
+live-equiv-bad: $(LIVE_FOLDED) $(LIVE_NETLIST) live-source
+	@mkdir -p $(LIVE)/bad
+	sed 's/ sg13g2_and2_1 eco_live_open_d / sg13g2_or2_1 eco_live_open_d /' $(LIVE_FOLDED) > $(LIVE)/bad/3_final_folded.v
+	! cmp -s $(LIVE_FOLDED) $(LIVE)/bad/3_final_folded.v
+	if tools/equiv.sh $(LIVE)/equiv_bad $(LIVE_NETLIST) $(LIVE)/synth/stages "$(LIVE_RTL_FILES)" $(TOP) $(THREADS) \
+	  $(LIVE)/bad/3_final_folded.v; then \
+	  echo "the equivalence job passed a netlist with a changed gate"; exit 1; fi
+
+# OWN CHECKS
+# As for release 1.4, the reports read the ECO's final database through a build folder for each grade that
+# holds release 1.2's stages and that grade's sign-off output.
+LIVE_VIEW := $(LIVE)/flow
+LIVE_VIEW_150 := $(LIVE)/flow_150
+LIVE_VIEW_FINAL := $(foreach view,$(LIVE_VIEW) $(LIVE_VIEW_150),$(foreach suffix,.odb .def .v _power.v .gds,$(view)/results/12_final$(suffix)))
+LIVE_VIEW_STAGES := $(foreach view,$(LIVE_VIEW) $(LIVE_VIEW_150),$(foreach stage,1_floorplan 2_pins 3_scan_swap 4_pdn 5_global_place \
+                      6_scan_stitch 7_place 8_clone 9_cts 10_global_route 11_route,$(view)/results/$(stage).odb))
+LIVE_ASSUME_OLD := $(foreach file,$(LIVE_VIEW_FINAL) $(LIVE_VIEW_STAGES) $(LIVE_PATCHED_NETLIST) $(LIVE_RESULTS)/3_final.v,-o $(file))
+HANDOFF_LIVE_NAME := LIVE_ENABLE cut on release 1.4, signoff/$(TOP)_137.toml and signoff/$(TOP)_150.toml
+
+live-view: eco-live
+	for view in $(LIVE_VIEW) $(LIVE_VIEW_150); do \
+	  rm -rf $$view/results $$view/views && mkdir -p $$view/results $$view/reports $$view/logs $$view/bad && \
+	  for file in $(RESULTS)/*; do ln -s $(abspath $$file) $$view/results/; done && \
+	  rm -f $$view/results/12_final* && \
+	  for suffix in .odb .def .v _power.v .gds; do ln -s $(abspath $(LIVE_RESULTS))/3_final$$suffix $$view/results/12_final$$suffix; done && \
+	  ln -s $(abspath $(BUILD)/views) $$view/views || exit 1; \
+	done
+
+# Hold and setup of every mode at every corner of both grades, on the sign-off's parasitics of the ECO.
+live-timing: live-view
+	$(call grade_timing,$(LIVE_RESULTS)/3_final.def,$(LIVE_VIEW_150)/signoff/parasitics,_150,$(LIVE_REPORTS)/final_timing_150)
+	$(call grade_timing,$(LIVE_RESULTS)/3_final.def,$(LIVE_VIEW)/signoff/parasitics,,$(LIVE_REPORTS)/final_timing_137)
+	@grep -h worst $(LIVE_REPORTS)/final_timing_150/summary.txt $(LIVE_REPORTS)/final_timing_137/summary.txt
+	! grep -h "worst -" $(LIVE_REPORTS)/final_timing_150/summary.txt $(LIVE_REPORTS)/final_timing_137/summary.txt
+
+# The sign-off of each grade (its parasitics and power at least) must have run into its view's signoff folder.
+live-checks: live-view
+	status=0; \
+	  $(MAKE) -k $(FAST_OWN_CHECKS) BUILD=$(LIVE_VIEW) CONFIG=$(BASE_CONFIG) NETLIST=$(LIVE_PATCHED_NETLIST) RTL_FILES="$(LIVE_RTL_FILES)" \
+	    PICTURE_ARGS=--eco HANDOFF_ECO="$(HANDOFF_LIVE_NAME)" HANDOFF_GRADES="137 150" ASSUME_OLD="$(LIVE_ASSUME_OLD)" \
+	    $(LIVE_ASSUME_OLD) || status=1; \
+	  $(MAKE) -k $(FAST_GRADE_CHECKS) BUILD=$(LIVE_VIEW_150) CONFIG=$(FAST_CONFIG) NETLIST=$(LIVE_PATCHED_NETLIST) \
+	    RTL_FILES="$(LIVE_RTL_FILES)" FUNC_SDC=$(FAST_SDC) GRADE=150 ASSUME_OLD="$(LIVE_ASSUME_OLD)" $(LIVE_ASSUME_OLD) || status=1; \
+	  $(MAKE) -k released-bad released-live-bad live-timing fast-timing-bad live-equiv live-equiv-bad live-tap-check live-tap-check-bad \
+	    live-clock-wires live-clock-wires-bad \
+	    || status=1; \
+	  $(MAKE) -k capture-test capture-test-bad xprop-netlist xprop-netlist-bad CAPTURE_NETLIST=$(LIVE_RESULTS)/3_final.v \
+	    XPROP_NETLIST=$(LIVE_RESULTS)/3_final.v VERIF=$(LIVE)/verif $(LIVE_ASSUME_OLD) || status=1; \
 	  exit $$status

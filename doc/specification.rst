@@ -2229,3 +2229,80 @@ At the base grade setup must also be no worse than release 1.3's figures in
 release run S12: +0.479 ns in func, and +1.403 ns in shift and capture, where
 the worst endpoint is the crossing bound into the register port's read hold
 register (+0.770 ns at 6.667 ns before the ECO).
+
+LIVE_ENABLE cut (release 1.5)
+-----------------------------
+
+Release 1.5 mends the window control so that a write of ``LIVE_ENABLE`` = 0
+ends the live run in every state (section Window control). It is a functional
+ECO on release 1.4's routed database, signed off at both speed grades with
+the configurations of section Speed grades (release 1.4).
+
+Window control
+~~~~~~~~~~~~~~
+
+``live_open`` falls in the cycle after ``LIVE_ENABLE`` reads 0, whatever the
+state, so the live run protects no sample once integration is off. A live
+window still in flight then is cut from the run by a new register,
+``live_cut``:
+
+* While ``live_cut`` is 1 no further sample of the window is issued, and the
+  window is discarded at the next sample boundary in ``WINDOW_RUN``. A window
+  whose last sample was issued is finished and packed, but its
+  ``factor_done`` does not load ``live_first``: the gate of ``live_first``
+  stays closed in ``FACTOR_PACK`` while the window is cut.
+* ``live_cut`` clears when the window leaves the engine (a discard,
+  ``WINDOW_IDLE``, or a reintegration in the engine), and at the end of a
+  memory test. It is reset by the core reset.
+* Setting ``LIVE_ENABLE`` again opens a new run at once, with ``live_first``
+  the next sample written, even while the cut window is in flight. The new
+  window starts when the cut one has left.
+* The memory test counts a cut window as open, so ``MEMTEST_STATUS.IDLE``
+  and the refusal are as before: a start is refused until the window has
+  left the engine.
+
+ECO cells
+~~~~~~~~~
+
+The stages add nine cells to release 1.4's final database, on free sites next
+to the cells that they join (section Placement on free sites), and leave every
+other cell where it was. ``eco/live/cells.tsv`` lists the gates with their
+sources, each named by a pin of release 1.4's netlist, and the pin that each
+takes over. The same table patches release 1.3's synthesized netlist for the
+sign-off's equivalence check (``eco/live/synth_patch.py``).
+
+=================================  ==========================================
+Cell                               Function
+=================================  ==========================================
+``u_window_control.live_cut``      the new register, a scan flop
+``eco_live_open_d``                ``live_open``'s next state ANDed with
+                                   ``LIVE_ENABLE``
+``eco_live_enable_run``            ``LIVE_ENABLE`` and not cut, into the
+                                   issue's stop term
+``eco_live_closing``,              ``live_cut``'s next state: the run closing
+``eco_live_cut_hold``,             or already cut, while the window stays in
+``eco_live_cut_d``                 flight and no memory test ends
+``eco_live_pack_gate``             closes ``live_first``'s gate in
+                                   ``FACTOR_PACK`` while cut
+``eco_live_test_block``            a cut window blocks the memory test
+``eco_live_clock_leaf``            clock leaf buffer of the new register
+=================================  ==========================================
+
+Every leaf of the clock tree already drives eight registers, the library's
+fanout limit, so the register gets a leaf buffer of its own, of the same
+size as its neighbour's (``sg13g2_buf_4``) and on the same branch net. Its
+reset and scan enable come from the nearest nets of ``live_open``'s reset and
+``scan_en`` trees that have a load to spare. In its chain the register
+follows ``live_open`` and takes over the hold buffer that led from
+``live_open`` to the next flop, so the chain is one flop longer
+(``scan_chains.txt`` of the hand-off).
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` check holds ports, pins, pin order, outline, placement and
+the clock tree to release 1.4's final DEF. The new register and its leaf
+buffer are the tree's only changes and are named under ``except``. Only the
+nets on pins of new cells are routed again, the new leaf's branch net among
+them; the clock wire comparison allows that branch and the new leaf net, and
+fails on any other clock net whose wiring differs from release 1.4's.

@@ -1,18 +1,19 @@
 include = "signoff/kampen_ipu_137.limits.toml"
-design = "eco/fast/design.json"
+design = "eco/live/design.json"
 
-# The ECO's build folder, and those that hold the databases of releases 1.2 and 1.3.
+# The ECO's build folder, and those that hold the databases of releases 1.2, 1.3 and 1.4.
 [vars]
+live = "build/eco/live"
 fast = "build/eco/fast"
 observe = "build/eco/observe"
 flow = "build/flow"
 
-# The ECO only sizes cells, so the synthesized netlist is release 1.3's: release 1.2's with the observation
-# cones added on the macro pins' nets.
+# The ECO's synthesized netlist is release 1.3's (release 1.2's with the observation cones on the macro pins'
+# nets) with the new register and gates of the window control added.
 [files]
-synth = "$observe/synth_patched/kampen_ipu.v"
-def = "$fast/results/3_final.def"
-gds = "$fast/results/3_final.gds"
+synth = "$live/synth_patched/kampen_ipu.v"
+def = "$live/results/3_final.def"
+gds = "$live/results/3_final.gds"
 
 [[mode]]
 name = "func"
@@ -116,13 +117,10 @@ sources.VSS = [
 ]
 
 # FROZEN
-# Release 1.3's layout, of which the ECO changes only the sizes of a few cells on the failing paths.
+# Release 1.4's layout, to which the ECO only adds cells on free sites: the window control's new register,
+# its gates and a clock leaf buffer of its own on the branch of its neighbour's leaf.
 [frozen]
-start = "$observe/results/3_final.def"
+start = "$fast/results/3_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The sizing stage widened these combinational cells on the failing 150 MHz paths, and each shifted one to four
-# sites left into free sites beside it, because the sites to its right were taken. None is a register or a
-# clock-tree cell, so no clock wire or arrival changed.
-except = ["rebuffer7427", "remap11111", "u_preintegrator.u_cov_ram_1.u_collar._345_", "u_preintegrator.u_cov_ram_1.u_collar._463_",
-          "u_preintegrator.u_cov_ram_1.u_collar._491_"]
-reason = "resized combinational cells that took free sites left of them on the 150 MHz paths; no register or clock-tree cell moved"
+except = ["u_window_control.live_cut$_DFF_PP0_", "eco_live_clock_leaf"]
+reason = "the new register is a new sink of the clock tree, on a new leaf buffer, since every leaf already drives eight registers"
