@@ -455,9 +455,10 @@ The specification gives the design (sections Observation of the SRAM inputs
        constant and the ECO stage connects it to the layout's tie net
      - tap check; capture test (tie nets seen at their constant)
    * - 45
-     - A tester that holds ``scan_mode`` at 1 through the memory test gets
-       the fold in every read register, so all six collars fail on the first
-       read and healthy parts are rejected
+     - A tester that holds ``scan_mode`` at 1 through the memory test: the
+       collars hold ``A_BIST_EN`` low, so the test reaches no array and ends
+       with ``DONE``, no fail bit and a signature other than the healthy one,
+       and healthy parts are rejected
      - low
      - The specification's memory-test procedure and the integration notes
        state that the test runs with ``scan_mode`` at 0

@@ -268,8 +268,10 @@ Port                    ``rst_n`` asserted              ``reg_rst_n`` asserted
   release belongs to a new factor, and ``STATUS.CORE_RESET`` tells the solver
   that a factor was cut.
 * The feature bus drops what is offered while ``rst_n`` is asserted and in
-  the first three ``clk`` cycles after its release, while the synchronized
-  reset is still active. From the fourth cycle every feature is carried.
+  the first two ``clk`` cycles after its release, while the synchronized
+  reset is still active. The feature offered in the third cycle is dropped or
+  carried, depending on where the release falls. From the fourth cycle every
+  feature is carried.
   ``feat_out_data`` is undefined while ``feat_out_valid`` is low.
 * A register write whose request reached the core before a ``reg_rst_n``
   reset is made exactly once, and a later one is not made. A command write can
@@ -336,9 +338,9 @@ the ``sram_256x48`` wrapper with its read register and a memory-test collar.
 A built-in memory test checks all six arrays in parallel through their test
 ports: March C- with a solid and a checkerboard background, then a step that
 checks the bit mask. The chip runs it through the register port, with
-``scan_mode`` and ``scan_en`` held at 0. With ``scan_mode`` at 1 the read
-registers of release 1.3 load the fold of the SRAM inputs in place of the
-data read, and every macro fails at its first read.
+``scan_mode`` and ``scan_en`` held at 0. With ``scan_mode`` at 1 the test
+reaches no array and ends with a signature other than the healthy one, so
+healthy parts are rejected.
 
 #. Write ``CONTROL`` = 0, receive every factor still in the slots, and wait
    until ``MEMTEST_STATUS.IDLE`` reads 1.

@@ -114,7 +114,7 @@ Address  Name                   Access  Reset value  Content
 0x1B     NOISE_POSITION         RW      0            [23:0] Q9.14
 0x1C     NOISE_GYRO_BIAS        RW      0            [23:0] Q9.14
 0x1D     NOISE_ACCEL_BIAS       RW      0            [23:0] Q9.14
-0x20     MEMTEST_COMMAND        WO      0            [31:0] key 0x4D425354 starts the memory test
+0x20     MEMTEST_COMMAND        WO      0            [31:0] key 0x4D425354 starts the memory test (reads 0)
 0x21     MEMTEST_SELF_CHECK     RW      0            [0] ENABLE, [3:1] MACRO, [9:4] BIT, [17:10] ADDRESS, [21:18] STEP
 0x22     MEMTEST_STATUS         RO      0x8          [0] BUSY, [1] DONE, [2] FAILED, [3] IDLE, [13:8] FAIL per macro, [19:16] STARTS
 0x23     MEMTEST_FAIL_LOCATION  RO      0            [7:0] address, [11:8] step, [14:12] macro, [31] VALID
@@ -137,7 +137,7 @@ Bit  Name                   Access  Meaning
 0    REJECTED               RW1C    a reintegration command was rejected
 1    SATURATED              RW1C    a lane accumulator saturated
 2    CORE_RESET             RW1C    set by a core reset; a factor in flight was cut
-3    REINTEGRATING          RO      a reintegration is running or waiting to be taken
+3    REINTEGRATING          RO      a reintegration waits to be taken or runs, until its factor is written
 4    SLOTS_FULL             RO      all four factor slots hold factors
 5    TEST_REFUSED           RW1C    a memory-test start was refused
 6    TESTING                RO      the memory test is running
@@ -158,7 +158,8 @@ A write to ``COMMAND`` with bit 1 set commits the parameters. A write with bit
 0 set starts a reintegration (Kampen-IPU specification, section
 Reintegration). With both set, the commit happens first, so the reintegration
 uses the new parameters. A start is recorded at once (``REINTEGRATING`` reads 1
-in the next access) and taken at the next sample boundary. A start that
+in the next access, unless the start has already been taken and rejected,
+which sets ``REJECTED``) and taken at the next sample boundary. A start that
 arrives while another one waits or runs is rejected and sets ``REJECTED``.
 
 The window is checked when the command is taken, against the samples stored
@@ -177,8 +178,9 @@ Requests on one resource
   it stays set.
 * A write of ``LIVE_ENABLE`` = 0 stops live integration at the next sample
   boundary. The open live window is discarded, and its samples lose their
-  protection. Setting it again, even before that boundary, starts a new window
-  at the next sample received.
+  protection. A window whose last sample has already been issued is packed.
+  Setting it again, even before that boundary, starts a new window at the next
+  sample written.
 * A reintegration command and the end of a live window in the same cycle: the
   live factor is packed first.
 * An IMU write and a pipeline read of the sample RAMs in the same cycle: the
@@ -203,9 +205,10 @@ is 1, while a factor is being written or a slot holds a factor, while
 ``m_axis_tvalid`` is high, or while a test runs. A refused start changes
 nothing else.
 
-An accepted start clears ``DONE``, ``FAILED``, the fail bits, ``VALID`` and
-the signature, sets ``BUSY`` and ``TESTING`` in the next access, and
-lowers ``imu_ready`` from the next cycle until the test has ended. A sample
+An accepted start clears ``DONE``, ``FAILED``, the fail bits,
+``MEMTEST_FAIL_LOCATION`` with ``VALID``, ``MEMTEST_FAIL_OP`` and the
+signature, sets ``BUSY`` and ``TESTING`` in the next access, and lowers
+``imu_ready`` from the next cycle until the test has ended. A sample
 taken in the cycle of the start is stored before the test begins. While the
 test runs:
 
@@ -288,11 +291,12 @@ Feature bus
 ``feat_in_data`` of exactly two ``clk`` cycles earlier. The bus has no ready.
 Only the two valid flops are reset, by the core reset after its synchronizer.
 Features offered while ``rst_n`` is asserted are dropped, and so are those
-offered in the first three ``clk`` cycles after its release, while the
-synchronized reset is still active (two or three cycles, depending on where
-the release falls). From the fourth cycle after release every feature is
-carried. ``feat_out_valid`` is low while the pipe is in reset. The data outputs
-carry no defined value while ``feat_out_valid`` is low.
+offered in the first two ``clk`` cycles after its release, while the
+synchronized reset is still active. The feature offered in the third cycle is
+dropped or carried, depending on where the release falls. From the fourth
+cycle after release every feature is carried. ``feat_out_valid`` is low while
+the pipe is in reset. The data outputs carry no defined value while
+``feat_out_valid`` is low.
 
 Resets
 ------

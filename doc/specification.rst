@@ -461,7 +461,7 @@ Windows and factors
 -------------------
 
 A live window is a run of consecutive samples of the window length set in
-``WINDOW_LENGTH``. Live integration starts at the first sample received after
+``WINDOW_LENGTH``. Live integration starts at the first sample written after
 ``LIVE_ENABLE`` is set. When the last sample of a live window has been
 integrated, the factor writer packs the factor into the next free slot, and the
 next live window starts with the following sample. When all four slots are
@@ -630,6 +630,7 @@ read pipeline counts as in flight.
   another one waits or runs is rejected and sets ``REJECTED``.
 * When ``LIVE_ENABLE`` is cleared, issue stops and the open live window is
   discarded at the next sample boundary, or at once if it is not in the engine.
+  A window whose last sample has already been issued is packed.
 
 The parameters pass through three sets:
 
@@ -673,7 +674,8 @@ the output register. A read is issued only while the words in the FIFO plus the
 reads in the two pipeline stages are fewer than five, so every word in the read
 pipeline has a FIFO place waiting. Five entries also cover the loop from a FIFO
 pop to the next issue, so the stream sends a word in every cycle while
-``m_axis_tready`` is high.
+``m_axis_tready`` is high, except that each factor writer write into the RAM
+that the stream reads costs it a cycle.
 
 The output register loads from the FIFO when ``m_axis_tvalid`` is low or
 ``m_axis_tready`` is high. ``m_axis_tready`` drives that load enable directly, so
@@ -954,10 +956,10 @@ the register port (interface specification, section Memory test). It destroys
 the contents of every SRAM, so it runs only while the integration path is idle,
 and it leaves the ring buffer and the factor slots empty.
 
-The test must run with ``scan_mode`` at 0. From release 1.3 the read registers
-load the fold of the SRAM inputs in place of ``A_DOUT`` while ``scan_mode`` is
-1 (section Test model of a wrapper in scan mode), and all six collars would
-then fail on the first read.
+The test must run with ``scan_mode`` at 0. While ``scan_mode`` is 1 each
+collar holds ``A_BIST_EN`` low, so a test reaches no array and makes no
+compare: it ends with ``DONE`` and no fail bit, and its signature, 0x80BEEECC,
+differs from the healthy one, 0xA44E0E29, which still rejects the part.
 
 Macros are numbered in the status registers as follows.
 
@@ -1911,13 +1913,14 @@ that macro's register captures.
 * The read registers are in ``clk``, so the rule of section Scan capture for
   captures across the clock domains applies unchanged.
 
-The fold is also visible at the ports in functional use with ``scan_mode``
-at 1 and ``scan_en`` at 0: a factor RAM's read register then loads the fold
-in the cycle after each stream read, and the stream sends it in place of the
-stored word. The factor writer's write-data register loads only when a word is
-written, so while the writer is idle both factor RAMs' ``A_DIN`` hold the last
-word of the last factor packed, and ``A_WEN`` and ``A_BIST_EN`` are 0. The
-testbench's observation phase relies on both.
+The fold is also visible at the ports with ``scan_mode`` at 1, ``scan_en`` at
+0 and the block otherwise run as in functional use: a factor RAM's read
+register then loads the fold in the cycle after each stream read, and the
+stream sends it in place of the stored word. The factor writer's write-data
+register loads only when a word is written, so while the writer is idle both
+factor RAMs' ``A_DIN`` hold the last word of the last factor packed, and
+``A_WEN`` and ``A_BIST_EN`` are 0. The testbench's observation phase relies on
+both.
 
 In the final netlist, with W the wrapper's instance (for example
 ``u_ingress.u_sample_ram_gyro``) and M its last name, the cells are:
@@ -1935,9 +1938,9 @@ Cell                                           Role
 ``eco_observe_antenna_N``                      antenna diode, not a tap
 =============================================  ===============================
 
-The memory test must run with ``scan_mode`` at 0. With ``scan_mode`` at 1 the
-read registers load the fold in place of ``A_DOUT``, so all six collars fail
-on the first read and healthy parts are rejected.
+The memory test must run with ``scan_mode`` at 0. With ``scan_mode`` at 1 it
+reaches no array and ends with a signature other than the healthy one, so
+healthy parts are rejected (section Memory test).
 
 The capture test checks this model on the ECO's final netlist. It loads the
 chains with random patterns, gives one ``clk`` capture pulse with ``scan_en``
