@@ -24,15 +24,17 @@ every file, the commit that made them and the run's name
 ``make check-views`` reads the folder back and checks it (see Checks of the
 views below).
 
-Release 1.4's views come from the final database of its timing ECO, release
-1.3's routed database with eleven cells resized or added (specification,
-section Speed grades (release 1.4)). One database serves both speed grades.
-``make fast-checks`` builds the views by the same rules into
-``build/eco/fast/flow/handoff``, and the manifest names the ECO, both grades
-and their sign-off configurations. The pins, outline, placement of every
-register and the clock tree are release 1.2's, so the LEF and the pin plan
-below are unchanged. Release 1.3's views came from its own ECO's database in
-the same way (``build/eco/observe/flow/handoff``).
+Release 1.5's views come from the final database of its ECO, release 1.4's
+routed database with the window control's new register, seven gates and a
+clock leaf buffer added (specification, section LIVE_ENABLE cut (release
+1.5)). One database serves both speed grades (section Speed grades).
+``make live-checks`` builds the views by the same rules into
+``build/eco/live/flow/handoff``, and the manifest names the ECO, both grades
+and their sign-off configurations. The pins, outline and the placement of
+every earlier cell are release 1.2's to 1.4's, so the LEF and the pin plan
+below are unchanged. Releases 1.3 and 1.4 took their views from their own
+ECOs' databases in the same way (``build/eco/observe/flow/handoff``,
+``build/eco/fast/flow/handoff``).
 
 ================================  ==================================================
 File                              Use
@@ -297,7 +299,8 @@ Chain       Clock      Input and output            Content
 The cloned registers join the chains after stitching, so the lengths are
 traced from the final netlist and listed in ``scan_chains.txt`` with the first
 and last flop of each chain. In run S9 chains 0 to 7 held 1,040 to 1,158 flops
-each and chain 8 held 79, 8,565 flops in all.
+each and chain 8 held 79, 8,565 flops in all. Release 1.5 adds one flop, the
+window control's ``live_cut``, behind ``live_open`` in that register's chain.
 
 * ``scan_en`` selects shift. It drives every scan flop's scan enable and the
   test enable of every clock gate, so the clocks reach every flop during
