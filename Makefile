@@ -1240,22 +1240,22 @@ $(LIVE_RESULTS)/3_final.gds: $(LIVE_RESULTS)/3_final.odb flow/gds.py
 
 # CLOCK WIRES AND TAPS
 # Every clock net's wiring must be release 1.4's but the branch that gained the new leaf and the leaf itself.
-$(LIVE_REPORTS)/clock_wires.txt: $(LIVE_RESULTS)/3_final.odb eco/observe/clock_wires.py
-	python3 eco/observe/clock_wires.py compare $(FAST_RESULTS)/3_final.def $(LIVE_RESULTS)/3_final.def $@ $(LIVE_CLOCK_NETS) \
+$(LIVE_REPORTS)/clock_wires.txt: $(LIVE_RESULTS)/3_final.odb eco/observe/clock_wires.py eco/live/clock_wires.py
+	python3 eco/live/clock_wires.py $(FAST_RESULTS)/3_final.def $(LIVE_RESULTS)/3_final.def $@ $(LIVE_CLOCK_NETS) \
 	  || { grep FAIL $@; exit 1; }
 	@tail -2 $@
 
 live-clock-wires: $(LIVE_REPORTS)/clock_wires.txt
 
 # The bad case moves the first wire of the first clock leaf net by one track.
-live-clock-wires-bad: $(LIVE_RESULTS)/3_final.odb eco/observe/clock_wires.py
+live-clock-wires-bad: $(LIVE_RESULTS)/3_final.odb eco/observe/clock_wires.py eco/live/clock_wires.py
 	@mkdir -p $(LIVE)/bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); net = text.index("- clknet_leaf_"); \
 	  match = re.compile(r"ROUTED (\w+) \( (\d+)").search(text, net); \
 	  text = text[:match.start(2)] + str(int(match.group(2)) + 480) + text[match.end(2):]; open(sys.argv[2], "w").write(text)' \
 	  $(LIVE_RESULTS)/3_final.def $(LIVE)/bad/3_final.def
 	! cmp -s $(LIVE_RESULTS)/3_final.def $(LIVE)/bad/3_final.def
-	if python3 eco/observe/clock_wires.py compare $(FAST_RESULTS)/3_final.def $(LIVE)/bad/3_final.def $(LIVE)/bad/clock_wires.txt \
+	if python3 eco/live/clock_wires.py $(FAST_RESULTS)/3_final.def $(LIVE)/bad/3_final.def $(LIVE)/bad/clock_wires.txt \
 	  $(LIVE_CLOCK_NETS); then echo "the clock wire comparison passed a moved clock wire"; exit 1; fi
 	@grep FAIL $(LIVE)/bad/clock_wires.txt
 

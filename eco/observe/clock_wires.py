@@ -1,11 +1,10 @@
 """Clock-net wiring of a DEF.
 
 Usage: python3 eco/observe/clock_wires.py spans START.def SPANS.txt
-       python3 eco/observe/clock_wires.py compare START.def FINAL.def REPORT.txt [NET ...]
+       python3 eco/observe/clock_wires.py compare START.def FINAL.def REPORT.txt
 
 spans lists the Metal1 runs of the clock nets, which new cells must keep clear of. compare fails when a
-clock net's wiring differs between the two DEFs, or a clock net is new, unless the net is named after
-REPORT.txt: those must differ or be new.
+clock net's wiring differs between the two DEFs.
 """
 import re
 import sys
@@ -55,33 +54,26 @@ def spans(start, output_file):
     print(f"{count} Metal1 runs of clock nets")
 
 
-def compare(start, final, report_file, *expected):
+def compare(start, final, report_file):
     before = clock_nets(start)
     after = clock_nets(final)
     changed = sorted(name for name in before if before[name] != after.get(name))
     added = sorted(set(after) - set(before))
-    failed = 0
     with open(report_file, "w") as report:
         for name in changed:
-            report.write(f"{'changed' if name in expected else 'FAIL'} clock net {name} is wired differently\n")
-            failed += name not in expected
+            report.write(f"FAIL clock net {name} is wired differently\n")
         for name in added:
-            report.write(f"{'added' if name in expected else 'FAIL'} clock net {name} is new\n")
-            failed += name not in expected
-        for name in sorted(set(expected) - set(changed) - set(added)):
-            report.write(f"FAIL clock net {name} was to change and did not\n")
-            failed += 1
-        report.write(f"{len(before)} clock nets compared, {len(changed)} changed, {len(added)} added, "
-                     f"{len(expected)} expected to change\n")
-        report.write("CLOCK WIRES FAIL\n" if failed else "CLOCK WIRES PASS\n")
-    if failed:
-        sys.exit(f"{len(changed)} clock nets changed, {len(added)} added, {len(expected)} expected")
+            report.write(f"FAIL clock net {name} is new\n")
+        report.write(f"{len(before)} clock nets compared, {len(changed)} changed, {len(added)} added\n")
+        report.write("CLOCK WIRES FAIL\n" if changed or added else "CLOCK WIRES PASS\n")
+    if changed or added:
+        sys.exit(f"{len(changed)} clock nets changed, {len(added)} added")
 
 
 if __name__ == "__main__":
     if sys.argv[1:2] == ["spans"] and len(sys.argv) == 4:
         spans(*sys.argv[2:])
-    elif sys.argv[1:2] == ["compare"] and len(sys.argv) >= 5:
+    elif sys.argv[1:2] == ["compare"] and len(sys.argv) == 5:
         compare(*sys.argv[2:])
     else:
         sys.exit(__doc__)
