@@ -562,7 +562,7 @@ picture-bad: $(RESULTS)/12_final.odb scripts/layout_picture.py
 	grep "not in the LEFs" $(BUILD)/bad/layout_picture.log
 
 clean:
-	rm -rf $(ECO) build/eco/fast
+	rm -rf $(ECO) build/eco/fast build/eco/live
 	rm -rf $(BUILD)/synth $(BUILD)/views $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/bad $(BUILD)/equiv \
 	  $(BUILD)/equiv_final $(BUILD)/equiv_bad $(BUILD)/handoff $(BUILD)/signoff $(BUILD)/signoff-timing
 
