@@ -128,8 +128,9 @@ stream and the read registers are stopped.
 The sign-off analyzed the drop at the typical corner. The specification
 (section Power grid) derives the grid from these figures.
 
-Release 1.4 draws, on the same workload with the testbench clocked at each
-grade's period (release run S13):
+Release 1.5 draws, on the same workload with the testbench clocked at each
+grade's period (release run S14; release 1.4's figures in S13 were the same
+to 0.1 mW):
 
 =======  ===========  ===========  ===========  ============================
 Grade    Slow         Typical      Fast         Drop, worst, typical
@@ -236,9 +237,9 @@ neighbours' delays. At 150 MHz the block's own share is 0.633 ns smaller
 (3.55 ns behind the IMU inputs, 2.80 ns behind ``m_axis_tready``, 3.15 ns
 behind the feature bus), and the crossing and reset bounds are 6.667 ns.
 Shift and capture run at 40 ns in both grades. The workload's power at the typical
-corner is 42.13 mW at 137 MHz and 46.11 mW at 150 MHz, with the testbench
+corner is 42.14 mW at 137 MHz and 46.12 mW at 150 MHz, with the testbench
 clocked at the grade's period, and the static drop 0.47% and 0.51% on the
-worst rail (release run S13). The supply grid needs nothing more at either
+worst rail (release run S14). The supply grid needs nothing more at either
 grade (Supply).
 
 Resets
@@ -429,5 +430,5 @@ Open weaknesses
   functional constraints, and the chip times each grade with that grade's
   SDC. At 150 MHz the block keeps
   +0.165 ns behind ``m_axis_tready`` and +0.135 ns on its worst internal path
-  at the slow corner (S13), so a chip that runs the fast grade has less room
+  at the slow corner (S14), so a chip that runs the fast grade has less room
   for clock skew toward the block than at 137 MHz.
