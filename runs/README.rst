@@ -408,3 +408,39 @@ compared with it.
      - 0
      - 0
      - 1,231,838
+   * - L1, L2 (`16_release.rst`)
+     - f8c9423 with the ECO scripts, work tree, trials
+     - 1.5 GDS, partial sign-offs: parasitics failed on nets named like their cells (L1), equiv failed on ``live_cut`` (L2); frozen, slack, electrical passed
+     - +0.135 (150 MHz)
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - 1,231,985
+   * - L3 (`16_release.rst`)
+     - 4664c09 to f8f3deb, work tree, trial
+     - 1.5 GDS, partial sign-offs: equiv, rtl, bench, coverage, mutants, faults, parasitics, power and ir passed; own checks passed
+     - +0.135 (150 MHz)
+     - 0
+     - +0.079
+     - 0
+     - not run
+     - 1,231,985
+   * - S14 (`16_release.rst`)
+     - 325f9bd, clean checkout, release bars
+     - 1.5 GDS, full sign-off of both grades: SIGNOFF PASS, 31 and 32 passed; own checks passed
+     - +0.135 (150 MHz), +0.768 (137 MHz)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,985
+   * - R3 (`16_release.rst`)
+     - 325f9bd, S14's clone and build, record run
+     - 1.5 GDS, sign-off of both grades with ``--record`` beside S14's own checks: 150 MHz SIGNOFF PASS (31 passed, extra DRC rules passed), 137 MHz 29 passed, rtl failed; figures written to ``signoff.csv``
+     - +0.135 (150 MHz), +0.768 (137 MHz)
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1,231,985
