@@ -1,5 +1,5 @@
 S14: release 1.5, the LIVE_ENABLE cut as a functional ECO
-========================================================
+=========================================================
 
 Release 1.5 mends two faults of release 1.4's RTL on release 1.4's routed
 database: a write of ``LIVE_ENABLE`` = 0 that was lost when the enable was set
