@@ -68,7 +68,7 @@ In ``WINDOW_DRAIN``, ``FACTOR_WAIT`` and ``FACTOR_PACK``, and in
 while integration was off, and the packed factor loaded ``live_first`` with
 the sample after it. An enable before the run closed then started the next
 window there, from samples that had arrived while integration was off. The
-bench phases of the release reproduce the three cases of the report on the
+bench phases of the release reproduce the three cases of the fault on the
 RTL of release 1.4:
 
 - all four slots full and a fifth window waiting: the port took 239 of 300
@@ -112,7 +112,7 @@ synthesized and routed netlists, the new next states reduce to existing nets:
 ``live_cut``'s is the old one of ``live_open`` with ``LIVE_ENABLE`` at 0 and
 ``live_cut | (live_open & ~LIVE_ENABLE)`` in place of ``live_open``, which the
 existing nets of the discard and of ``~(current_reint | WINDOW_IDLE)`` give;
-the issue's stop term takes ``LIVE_ENABLE & ~live_cut``; ``live_first``'s
+the stop term of the sample reads takes ``LIVE_ENABLE & ~live_cut``; ``live_first``'s
 gate takes ``FACTOR_PACK & ~live_cut``; the memory test's block takes
 ``live_open | live_cut``. The RTL patch is written to those functions, and
 the sign-off's rtl check compares them register by register.
@@ -160,7 +160,8 @@ on the work tree's ECO build.
   failed: ``u_window_control.live_cut``'s next state differed from the
   patched synthesized netlist. In release 1.4's routed netlist the repair
   had rebuffered the memory test's end, and ``_4035_`` buffers the plain end
-  where the synthesized netlist's buffers the inverted one. The table now takes the inverter ``_4034_``, which both keep.
+  where the synthesized netlist's buffers the inverted one. The table now
+  takes the inverter ``_4034_``, which both keep.
 - L3, the committed table: equiv 6 of 6 and rtl 7 of 7 (378 of 29,679
   compare points on random cycles) at 137 MHz; design, bench 16 of 16,
   coverage (99.70% of lines, 98.92% of branches), mutants (93.3% of all,
@@ -196,13 +197,13 @@ setup unchanged.
   with 41 registers of the RTL and 182 of the netlist unpartnered, where S14
   proved 9,230 of 9,608 registers on byte-identical inputs an hour earlier.
   These are the figures of the earlier failures under load (obs_t2, G6, R2:
-  2,533 registers, 26 unpartnered). R3's 137 MHz run was the one that shared
-  the machine with S14's own checks and the other grade's sign-off; its drc
-  with the extra rules passed.
+  2,533 registers, 26 unpartnered). Its drc with the extra rules passed.
 
-The failure joins the three before it: each time the rtl check failed, other
-heavy jobs ran beside it, and each time it ran alone on the same files it
-passed. That is still an observation, not a proof.
+Both R3 runs started beside S14's own checks, and the 150 MHz one passed rtl
+7 of 7. The failure joins the three before it: each failing run had heavy
+jobs beside it besides the other grade's sign-off, and the release runs, in
+which the two grades' sign-offs ran with nothing else, passed on the same
+files. That is still an observation, not a proof.
 
 What stays open
 ---------------
