@@ -177,6 +177,13 @@ lock check found release 1.3's clock wire comparison changed, which is a
 locked file. The comparison of release 1.5 became a script of its own, and
 CI passed on f8f3deb in 12 minutes 54 seconds.
 
+Stricter antenna deck
+---------------------
+
+The stricter copy of the kit's antenna deck from the sign-off command's
+closing notes ran in KLayout on S14's GDS (final DEF aa773bb5…, one thread,
+18 minutes): 0 markers in its 31 rule categories.
+
 Record run R3
 -------------
 
@@ -217,7 +224,5 @@ What stays open
   and its clock leaf is its own; the figures stay within their targets.
 - No mutant of S14's draw lies in the new logic; one probe by hand (the
   memory test's block without ``live_cut``) fails the windows run.
-- The stricter antenna deck was not run on release 1.5's GDS; the kit's
-  extra DRC rules passed on it in R3.
 - The rtl check failed in R3's 137 MHz run, beside other jobs, on the files
   that S14 passed alone (section Record run R3).
